@@ -475,7 +475,8 @@ the rules of this section, and queued egress messages are still sent. Once
 the stop is in effect no request leaves a window and no further ingress
 credit is returned.
 The fatal stop ends only with a ``clk`` reset. A request that hits a good way
-in a set with a marked way is served normally.
+in a set with a marked way is served normally, and a request with a reserved
+opcode is never fatal.
 
 5. Order
 ========
@@ -603,8 +604,9 @@ Error events are taken once for each request, when it is looked up.
 - Protocol error: a row of section 4.3 marked as protocol error.
 
 A request with events of several kinds counts each. ERR_ADDR holds the bank
-and set of the latest event, and of the uncorrectable one when a request has
-several kinds. A fatal request counts its uncorrectable event.
+and set of the latest request with an event. Its kind field then gives
+uncorrectable ahead of protocol error, and protocol error ahead of
+correctable. A fatal request counts its uncorrectable event.
 
 A write to ERR_CLEAR or ERR_FLAGS acts in one ``clk`` cycle. An event in the
 same cycle as a clear is counted after the clear, so the count reads 1.
@@ -613,7 +615,8 @@ same cycle as a clear is counted after the clear, so the count reads 1.
 -------------------
 
 A write to INJECT with bit 0 set arms the injection. The next directory
-write of the chosen bank made by a request flips the chosen bit (0 to 63)
+write of the chosen bank made by a request that is looked up after the arm
+flips the chosen bit (0 to 63)
 of the chosen way in the stored copy, and the second bit as well when bit 18
 is set. The arm bit then clears. Directory clear writes are not affected.
 Requests that take the set from the pipeline's bypass (section 7.2) see it as

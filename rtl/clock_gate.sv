@@ -1,0 +1,23 @@
+// ----------------------------------------------------------------------------
+// clock_gate.sv    Latch-based clock gate, replaced by the kit's ICG
+// ----------------------------------------------------------------------------
+
+module clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  logic enable_latched;
+
+  // Transparent while clk is low
+  always_latch begin
+    if (!clk) begin
+      enable_latched = enable | test_enable;
+    end
+  end
+
+  assign gated_clk = clk & enable_latched;
+
+endmodule
