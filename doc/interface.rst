@@ -218,7 +218,7 @@ with the message on ``sockN_rx_data``. It may send one request in each cycle
 while it holds credits, and it uses one credit for each request.
 
 When the clear after a reset is done, the hub grants each socket the full
-ingress capacity of its port, 64 queue entries plus the window depth (68 in
+ingress capacity of its port, 64 queue entries plus the window depth (71 in
 this revision). It pulses ``sockN_rx_credit`` high for one cycle for each
 credit, at most one a cycle, starting in the first cycle after the clear.
 From then on it returns one credit for each request that leaves the port's
@@ -485,7 +485,7 @@ opcode is never fatal.
 -----------------
 
 The hub orders at most one request a cycle. Each port keeps its oldest
-requests in a window (four entries in this revision) and the rest in its
+requests in a window (seven entries in this revision) and the rest in its
 ingress queue. In each cycle the hub takes the oldest eligible window entry
 among all ports. Age is the order of entry into the windows. Entries of
 different ports that enter in the same cycle are ordered by port number,

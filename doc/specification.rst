@@ -296,9 +296,8 @@ Scan shift  ``shift``  Both 10.0 ns, in phase              ``scan_en`` 1
 
 Scan uses mux-D flops, stitched after placement into chains of one clock
 domain each, with at most 500 flops a chain, on the 32 chain ports. The
-``clk_ctl`` domain (about 150 flops) takes one chain and the ``clk`` domain
-(about 12,500 flops at a window depth of four, estimates) the other 31, about
-400 a chain. Every clock gate has its test enable on ``scan_en``. The reset
+``clk_ctl`` domain (64 flops) takes one chain and the ``clk`` domain (14,391
+flops at the window depth of section 8) the other 31, at most 465 a chain. Every clock gate has its test enable on ``scan_en``. The reset
 synchronizer flops are on no chain.
 
 6. Floorplan
@@ -408,26 +407,29 @@ and the standard cells take the activity of the sustained workload run. The
 8. Window depth
 ===============
 
-The window depth ``WINDOW_DEPTH`` is accepted from 2 to 8 and planned at 4.
-It sets the size of the block more than any other parameter, because each
-entry costs 64 payload flops in its port strip and a row and column of the
-age matrix, and the pick loop grows with the number of entries. At a depth of
-four, random addresses are to sustain 0.9 requests a cycle. The table below
-gives the planning figures for each depth.
+The window depth ``WINDOW_DEPTH`` is accepted from 2 to 8 and was planned
+at 4. It sets the size of the block more than any other parameter, because
+each entry costs 64 payload flops in its port strip and a row and column of
+the age matrix, and the pick loop grows with the number of entries.
 
-=====  =======  ================  ========  ==========================
-Depth  Entries  Credits per port  Age bits  ``clk`` flops (estimate)
-=====  =======  ================  ========  ==========================
-2      16       66                120       10,900
-4      32       68                496       12,500
-6      48       70                1,128     14,300
-8      64       72                2,016     16,400
-=====  =======  ================  ========  ==========================
+The depth is set from the first synthesis. The table below gives the cells
+and flip-flops of the synthesized netlist (ORFS synthesis with the settings
+of ``flow/config.mk``, macros included) at four depths.
 
-At a depth of 8 the estimate exceeds the 15,500 flops that 31 chains of 500
-hold, so a depth above 6 is checked against the chain limit before it is
-chosen. The depth is set from the first synthesis, together with the cell
-count of each unit in section 2.
+=====  =======  ================  ========  ===========
+Depth  Entries  Credits per port  Cells     Flip-flops
+=====  =======  ================  ========  ===========
+4      32       68                40,895    11,730
+6      48       70                44,470    13,483
+7      56       71                49,594    14,455
+8      64       72                50,579    15,491
+=====  =======  ================  ========  ===========
+
+``WINDOW_DEPTH`` is 7. That depth comes nearest the estimate of 50,000
+cells, and its ``clk`` domain flops (14,391) fit the 15,500 that 31 chains
+of 500 hold, where a depth of 8 would leave 9 flops to spare. The deeper
+window also raises the sustained rate, since an entry whose bank is blocked
+holds up fewer younger requests.
 
 9. Provision for the change order
 =================================

@@ -5,7 +5,7 @@
 module emmett_dir
   import emmett_pkg::*;
 #(
-  parameter int WINDOW_DEPTH = 4
+  parameter int WINDOW_DEPTH = 7
 ) (
   input  logic                   clk,
   input  logic                   clk_ctl,
