@@ -1,0 +1,135 @@
+# ----------------------------------------------------------------------------
+# Makefile    Build of EMMETT-DIR from synthesis to placement
+# ----------------------------------------------------------------------------
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+BUILD     := build/emmett_dir
+THREADS   := 8
+OPENROAD  := openroad -no_init -exit -threads $(THREADS)
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+.PHONY: all
+all: place
+
+-include model/model.mk
+-include flow/backend.mk
+-include tests/checks.mk
+
+# ----------------------------------------------------------------------------
+# Content hashes
+# ----------------------------------------------------------------------------
+
+# Each stage keeps a hash of its inputs and settings, and runs again only
+# when that hash changes, whatever the files' dates say.
+define hash
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SYNTH_INPUTS := design.json flow/config.mk flow/clock_gate_icg.v constraints/func.sdc \
+                $(filter-out models/% rtl/clock_gate.sv,$(DESIGN_FILES))
+ORFS_RESULTS := $(BUILD)/orfs/results/asap7/emmett_dir/base
+
+# The platform's list with DFFHQx4, which has no scan twin. The platform
+# file overwrites DONT_USE_CELLS, so it goes on the command line.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+$(BUILD)/synth/inputs.sha256: FORCE
+	$(call hash,$(SYNTH_INPUTS),$(SYNTH_DONT_USE))
+
+$(BUILD)/synth/1_synth.v: $(BUILD)/synth/inputs.sha256
+	rm -rf $(BUILD)/orfs $@
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(BUILD)/orfs \
+	  NUM_CORES=$(THREADS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+
+.PHONY: synth
+synth: $(BUILD)/synth/1_synth.v
+
+# ----------------------------------------------------------------------------
+# Floorplan, power grid and placement
+# ----------------------------------------------------------------------------
+
+STAGE_SCRIPTS := flow/session.tcl flow/settings.tcl
+
+# A stage runs flow/STAGE.tcl, which writes STAGE/STAGE.odb
+define stage
+	rm -f $@
+	$(OPENROAD) flow/$(notdir $(@D)).tcl 2>&1 | tee $(@D)/$(notdir $(@D)).log
+endef
+
+$(BUILD)/floorplan/inputs.sha256: $(BUILD)/synth/1_synth.v FORCE
+	$(call hash,$< flow/floorplan.tcl flow/scan.tcl $(STAGE_SCRIPTS) constraints/func.sdc)
+
+$(BUILD)/floorplan/floorplan.odb: $(BUILD)/floorplan/inputs.sha256
+	$(stage)
+
+$(BUILD)/pdn/inputs.sha256: $(BUILD)/floorplan/floorplan.odb FORCE
+	$(call hash,$< flow/pdn.tcl $(STAGE_SCRIPTS))
+
+$(BUILD)/pdn/pdn.odb: $(BUILD)/pdn/inputs.sha256
+	$(stage)
+
+$(BUILD)/place/inputs.sha256: $(BUILD)/pdn/pdn.odb FORCE
+	$(call hash,$< flow/place.tcl flow/scan.tcl $(STAGE_SCRIPTS) constraints/func.sdc)
+
+$(BUILD)/place/place.odb: $(BUILD)/place/inputs.sha256
+	$(stage)
+
+.PHONY: floorplan pdn place
+floorplan: $(BUILD)/floorplan/floorplan.odb
+pdn:       $(BUILD)/pdn/pdn.odb
+place:     $(BUILD)/place/place.odb
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+.PHONY: check-floorplan early
+check-floorplan: $(BUILD)/place/place.odb
+	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/place/check_floorplan.log
+	$(OPENROAD) scripts/slvt_share.tcl 2>&1 | tee $(BUILD)/place/slvt_share.log
+
+early: $(BUILD)/place/place.odb
+	signoff run signoff/emmett_dir.toml --early $<
+
+.PHONY: clean
+clean:
+	rm -rf $(BUILD)
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# The function checks and the flow run side by side: signoff on six cores,
+# the flow on its eight. Each must pass, and signoff's exit code says so.
+CI_SIGNOFF := build/signoff/ci_function
+CI_EARLY   := build/signoff/ci_early
+
+.PHONY: ci ci-function ci-flow
+ci:
+	$(MAKE) ci-function & function=$$!; \
+	$(MAKE) ci-flow; flow=$$?; \
+	wait $$function; function=$$?; \
+	echo "function checks exit $$function, flow exit $$flow"; \
+	test $$function -eq 0 -a $$flow -eq 0
+
+ci-function:
+	signoff run signoff/emmett_dir.toml --only lock,design,bench,mutants -j 6 --out $(CI_SIGNOFF)
+
+ci-flow: $(BUILD)/place/place.odb
+	$(MAKE) check-floorplan
+	signoff run signoff/emmett_dir.toml --early $< --out $(CI_EARLY)

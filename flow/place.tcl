@@ -1,0 +1,86 @@
+# ----------------------------------------------------------------------------
+# place.tcl    Placement, scan stitching and electrical repair
+# ----------------------------------------------------------------------------
+
+source flow/session.tcl
+source flow/scan.tcl
+
+open_stage pdn
+read_constraints $func_sdc
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block  [ord::get_db_block]
+set report $build/place
+
+# Case analysis holds the scan enable in both modes, and the resizer leaves
+# a held net alone. The enable is freed until the repair has built its tree
+# to every scan flop, and held again for the checks and reports.
+unset_case_analysis [get_ports $scan_enable_port]
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+
+# Synthesis leaves one tie cell of each kind for the whole block
+repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_L/H
+repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_L/L
+
+global_placement -timing_driven -density $placement_density
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+stitch_scan_chains $report/scan_chains.txt
+
+# ----------------------------------------------------------------------------
+# Electrical repair
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design
+
+# ----------------------------------------------------------------------------
+# Detailed placement
+# ----------------------------------------------------------------------------
+
+detailed_placement
+check_placement -verbose
+global_connect
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+set_case_analysis 0 [get_ports $scan_enable_port]
+
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      error "supply pin [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+    }
+  }
+}
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+estimate_parasitics -placement
+check_constraints $asynchronous_inputs
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+report_design_area
+report_wns -max
+report_tns -max
+report_wns -min
+report_tns -min
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 1 > $report/setup.rpt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 1 > $report/hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report/electrical.rpt
+
+save_stage place

@@ -1,0 +1,108 @@
+# ----------------------------------------------------------------------------
+# settings.tcl    Settings shared by the implementation stages
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+set design    emmett_dir
+set build     build/emmett_dir
+set netlist   $build/synth/1_synth.v
+set func_sdc  constraints/func.sdc
+set threads   8
+
+# Inputs with a set_max_delay bound and no input delay
+set asynchronous_inputs  {rst_n ctl_rst_n}
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+
+if {![info exists ::env(FLOW_HOME)]} {
+  error "FLOW_HOME is not set, so the ASAP7 platform cannot be found"
+}
+set platform  $::env(FLOW_HOME)/platforms/asap7
+
+set tech_lef  $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs    [list $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                       $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+                       $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs   [list $platform/lef/fakeram7_256x256.lef \
+                       $platform/lef/fakeregfile_64x64.lef]
+
+# Slow corner, LVT first as in synthesis
+set slow_libs {}
+foreach vt {LVT RVT SLVT} {
+  lappend slow_libs $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+                    $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+                    $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
+                    $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
+                    $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+lappend slow_libs $platform/lib/NLDM/fakeram7_256x256.lib \
+                  $platform/lib/NLDM/fakeregfile_64x64.lib
+
+set site      asap7sc7p5t
+set tap_cell  TAPCELL_ASAP7_75t_L
+set dont_use  {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Cells and macros over the core at the floorplan, and the core's shape
+set utilization   0.50
+set aspect        1.24
+set aspect_range  {1.00 1.25}
+set core_margin   1.08
+
+# Strips and channels, in um
+set port_strip     15.0
+set window_strip   20.0
+set control_strip  15.0
+set bank_channel   12.0
+set central_band   20.0
+set macro_halo     2.0
+
+# Macros
+set bank_master     fakeram7_256x256
+set queue_master    fakeregfile_64x64
+set bank_read_pins  rd_out
+
+# Pins
+set pin_layer_horizontal  M4
+set pin_layer_vertical    M5
+
+# Routing
+set signal_layers  M2-M7
+set clock_layers   M4-M7
+
+# The controller's data network passes over the block on M7 and takes 32
+# tracks in every 96, as vertical bands that no wire or strap of the block
+# enters.
+set reserved_layer   M7
+set reserved_tracks  32
+set reserved_period  96
+
+# Utilization that placement may reach, with scan and repair buffers
+set placed_utilization_limit  0.60
+set placement_density         0.60
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan_chains       32
+set scan_chain_limit  500
+set scan_ctl_chains   1
+set scan_enable_port  scan_en
+
+# Registers kept off the chains: the reset synchronizers
+set scan_exclude  {u_reset_clk.* u_reset_ctl.*}
+
+# ----------------------------------------------------------------------------
+# Session
+# ----------------------------------------------------------------------------
+
+set_thread_count $threads

@@ -1,0 +1,48 @@
+# ----------------------------------------------------------------------------
+# slvt_share.tcl    SLVT share of the placed standard cells
+# ----------------------------------------------------------------------------
+
+# Run from the repository root: openroad -exit scripts/slvt_share.tcl
+# SLVT_DATABASE names another database than the placed one.
+
+source flow/settings.tcl
+
+set limit    0.32
+set database $build/place/place.odb
+if {[info exists ::env(SLVT_DATABASE)]} {
+  set database $::env(SLVT_DATABASE)
+}
+if {![file exists $database]} {
+  error "no database at $database"
+}
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+read_db $database
+
+# Cells by flavour, the name's last field. Taps, fill and decap are left
+# out, since they carry no logic.
+set flavours [dict create L 0 R 0 SL 0]
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+  if {![regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavour]} {
+    error "cell [$inst getName] of [$master getName] has no known threshold flavour"
+  }
+  dict incr flavours $flavour
+}
+
+set cells [tcl::mathop::+ {*}[dict values $flavours]]
+if {!$cells} {
+  error "$database holds no standard cells"
+}
+set share [expr {double([dict get $flavours SL]) / $cells}]
+puts [format "slvt_share: %d cells, LVT %d, RVT %d, SLVT %d, SLVT share %.1f%% (at most %.0f%%)" \
+  $cells [dict get $flavours L] [dict get $flavours R] [dict get $flavours SL] [expr {100 * $share}] [expr {100 * $limit}]]
+if {$share > $limit} {
+  puts "slvt_share: 0 passed, 1 failed"
+  exit 1
+}
+puts "slvt_share: 1 passed, 0 failed"
