@@ -46,6 +46,11 @@ repair_design
 # ----------------------------------------------------------------------------
 
 detailed_placement
+
+# Legalization lengthens a few repaired nets past the slew limit again
+estimate_parasitics -placement
+repair_design
+detailed_placement -incremental
 check_placement -verbose
 global_connect
 

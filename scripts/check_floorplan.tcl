@@ -2,13 +2,12 @@
 # check_floorplan.tcl    Floorplan and scan targets of the placed block
 # ----------------------------------------------------------------------------
 
-# Run from the repository root: openroad -exit scripts/check_floorplan.tcl
-# FLOORPLAN_DATABASE names another database than the placed one.
-
 source flow/session.tcl
 source flow/scan.tcl
 
 set database $build/place/place.odb
+
+# Another database, such as a trial's, in place of the placed one
 if {[info exists ::env(FLOORPLAN_DATABASE)]} {
   set database $::env(FLOORPLAN_DATABASE)
 }

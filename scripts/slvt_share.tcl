@@ -2,13 +2,14 @@
 # slvt_share.tcl    SLVT share of the placed standard cells
 # ----------------------------------------------------------------------------
 
-# Run from the repository root: openroad -exit scripts/slvt_share.tcl
-# SLVT_DATABASE names another database than the placed one.
-
 source flow/settings.tcl
 
-set limit    0.32
+# The specification's limit
+set limit 0.32
+
 set database $build/place/place.odb
+
+# Another database, such as a trial's, in place of the placed one
 if {[info exists ::env(SLVT_DATABASE)]} {
   set database $::env(SLVT_DATABASE)
 }

@@ -5,6 +5,9 @@
 include = "signoff/emmett_dir.limits.toml"
 design  = "design.json"
 
+# clk_ctl is clk divided by two outside the block, with aligned rising edges
+related_clocks = [["clk", "clk_ctl"]]
+
 [files]
 synth = "build/emmett_dir/synth/1_synth.v"
 odb   = "build/emmett_dir/final/final.odb"
