@@ -39,7 +39,8 @@ FORCE:
 # ----------------------------------------------------------------------------
 
 DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SYNTH_INPUTS := design.json flow/config.mk flow/clock_gate_icg.v constraints/func.sdc \
+# The file list of design.json counts, not its bench settings
+SYNTH_INPUTS := flow/config.mk flow/clock_gate_icg.v constraints/func.sdc \
                 $(filter-out models/% rtl/clock_gate.sv,$(DESIGN_FILES))
 ORFS_RESULTS := $(BUILD)/orfs/results/asap7/emmett_dir/base
 
@@ -48,7 +49,7 @@ ORFS_RESULTS := $(BUILD)/orfs/results/asap7/emmett_dir/base
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 $(BUILD)/synth/inputs.sha256: FORCE
-	$(call hash,$(SYNTH_INPUTS),$(SYNTH_DONT_USE))
+	$(call hash,$(SYNTH_INPUTS),$(SYNTH_DONT_USE) $(DESIGN_FILES))
 
 $(BUILD)/synth/1_synth.v: $(BUILD)/synth/inputs.sha256
 	rm -rf $(BUILD)/orfs $@
