@@ -130,6 +130,7 @@ ci:
 
 ci-function:
 	signoff run signoff/emmett_dir.toml --only lock,design,bench,mutants -j 6 --out $(CI_SIGNOFF)
+	$(MAKE) fourstate
 
 ci-flow: $(BUILD)/place/place.odb
 	$(MAKE) check-floorplan

@@ -248,9 +248,12 @@ Clock        Port         Period   Source
 ``clk_ctl``  ``clk_ctl``  2.0 ns   ``clk`` divided by two outside, edges aligned
 ===========  ===========  =======  ===================================================
 
-The constraints declare ``clk_ctl`` as a clock generated from the ``clk`` port
-(divide by two) at the ``clk_ctl`` port, so paths between the domains are
-timed as synchronous paths and need no synchronizer. The skew between the two
+The constraints declare ``clk_ctl`` as a 2.0 ns clock of its own port, in
+phase with ``clk``, and the sign-off configuration names the two clocks as
+related. Paths between the domains are therefore timed as synchronous paths
+and need no synchronizer. A clock generated from the ``clk`` port was not
+used, because its source latency would replace the latency that the timer
+measures and could not carry the integration skew below. The skew between the two
 clock pins is bounded at 20 ps early or late (EMMETT-DIR integration notes,
 section 1), and the constraints of both modes apply it as source latency on
 ``clk_ctl``. Without it, a path between the domains that closes hold with no

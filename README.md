@@ -1,0 +1,86 @@
+# EMMETT-DIR
+
+EMMETT-DIR is the directory coherence hub of an eight-socket node controller
+and the system's only ordering point. Each socket sends 64-bit coherence
+requests over a credit-based link. The hub orders one request a cycle, looks
+up and updates the line in eight SEC-DED protected directory banks, and sends
+the commit markers, forwards, invalidations and memory notices to all
+affected sockets in one cycle, so every socket sees one order. The block is
+SystemVerilog RTL, implemented flat in ASAP7 at 1.0 GHz with 24 SRAM macros.
+
+![Placed layout](doc/layout.png)
+
+## Status
+
+The design is not signed off. The RTL, its testbench, the protocol models
+and the flow through placement are complete at full size. Clock tree,
+routing, GDS and the full `signoff run` are not done yet, so every check
+after placement is open. The picture above is the placed block of run r02.
+
+| Item | State |
+|---|---|
+| RTL, all units at full size, `WINDOW_DEPTH` = 7 | done |
+| Testbench on the RTL (`signoff --only bench`) | passes |
+| Mutants (`signoff --only mutants`) | passes: 28 of 30 and 20 of 20 in control logic; the two survivors are in the open list below |
+| Murphi models (`make model`) | pass |
+| Four-state simulation, RTL and synthesized netlist | passes |
+| Scan shift simulation, 32 chains of the placed netlist | passes |
+| Floorplan and SLVT checks on the placed database | pass |
+| `signoff --early` on the placed database | passes (partial by design) |
+| Coverage, gate simulation, equivalence, crossings | not run yet |
+| Clock tree, routing, GDS, extracted timing, IR drop, DRC, LVS | not run yet |
+
+## Targets and results
+
+The figures below come from the runs named beside them. Timing before the
+clock tree uses ideal clocks and rests on the SRAMs' typical-only views, so
+it is an estimate.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Clock | 1.0 GHz | setup slack +35.3 ps at SS, placed | run r02, commit a65860f |
+| Sustained rate, random addresses | at least 0.9 a cycle | 1.00 a cycle | bench `workload`, commit 8e1170f |
+| Uncontended latency | at most 13 cycles | 10 cycles | bench `latency`, commit 8e1170f |
+| SLVT share | at most 32% | 11.6% of 53,921 cells | run r02 |
+| Starting utilization | 50% | 50.0%, core 290.14 x 234.09 um | run r02 |
+| Aspect ratio | 1:1 to 1.25:1 | 1.239 | run r02 |
+| Cells | about 50,000 | 49,594 synthesized, 53,921 placed | runs r01 and r02 |
+| Scan chains | at most 500 flops | 32 chains, at most 465 | run r02 |
+| Hold, SS and FF | met | not measured (no clock tree yet) | |
+| Static IR drop | at most 3% | not measured | |
+| Global-route overflow, SRAM pin DRC | none | not measured | |
+
+## Repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | RTL, one module per file; `emmett_dir.sv` is the top |
+| `models/` | The project's own simulation models of the two SRAM macros |
+| `tb/` | Self-checking top-level testbench and reference model |
+| `model/` | Murphi models of the message protocol and the directory pipeline |
+| `constraints/` | SDC for the functional (`func`) and scan shift (`shift`) modes |
+| `flow/` | ORFS synthesis settings and the Tcl stages after it |
+| `scripts/` | Project checks that `signoff` does not make |
+| `tests/` | Four-state and scan shift simulations |
+| `signoff/` | Sign-off configuration, locked limits and the pending list |
+| `doc/` | Specification, interface datasheet, integration notes, design review |
+| `runs/` | Table of runs and a record of each run that decided something |
+
+## Tools
+
+The project needs the machine's `signoff` command (the sign-off; only
+SIGNOFF PASS is signed off), OpenROAD with OpenSTA, Yosys with `read_slang`,
+OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Verilator 5,
+Icarus Verilog, KLayout, and the Debian package `rumur` for `make model`.
+
+## Use
+
+| Command | Result |
+|---|---|
+| `make ci` | The test command: lock, design, bench and mutants by `signoff`, the flow through placement with its checks, `signoff --early` on the placed database |
+| `make synth`, `floorplan`, `pdn`, `place` | The flow up to the named stage, each stage restarting from the saved database of the one before |
+| `make model` | Both Murphi models (outside CI, about three minutes) |
+| `make fourstate`, `make scan-shift` | The four-state and scan shift simulations |
+
+`build/` holds every result. It is not committed and may be a link to a
+scratch disk.
