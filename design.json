@@ -31,9 +31,10 @@
     "files": ["tb/reference_model.sv", "tb/order_checker.sv", "tb/emmett_dir_tb.sv"],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 2,
     "plusargs": ["+test=workload", "+test=latency", "+test=collisions", "+test=egress_stall",
-                 "+test=refill_order", "+test=errors", "+test=resets", "+test=queues_full"]
+                 "+test=refill_order", "+test=errors", "+test=resets", "+test=queues_full", "+test=age_order",
+                 "+test=collisions +seed=2", "+test=refill_order +seed=3"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/reference_model.sv",

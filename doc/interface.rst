@@ -606,7 +606,8 @@ Error events are taken once for each request, when it is looked up.
 A request with events of several kinds counts each. ERR_ADDR holds the bank
 and set of the latest request with an event. Its kind field then gives
 uncorrectable ahead of protocol error, and protocol error ahead of
-correctable. A fatal request counts its uncorrectable event.
+correctable. A fatal request counts an uncorrectable event, also when it
+takes its set from the bypass.
 
 A write to ERR_CLEAR or ERR_FLAGS acts in one ``clk`` cycle. An event in the
 same cycle as a clear is counted after the clear, so the count reads 1.

@@ -28,3 +28,29 @@ model = ["models/fakeregfile_64x64.sv"]
 [[macro]]
 name  = "fakeram7_256x256"
 model = ["models/fakeram7_256x256.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after placement"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ctl_rst_n"]
+modes  = ["func"]
+reason = "each reset enters its own two-flop synchronizer with asynchronous assertion"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "ctl_rst_n"]
+modes  = ["shift"]
+reason = "scan shift holds no functional state, and the synchronizer flops are on no chain"

@@ -29,7 +29,12 @@ module emmett_dir_tb;
   localparam int CLEAR_CYCLES  = 256;
   localparam int RESET_ENTRY   = 3;
   localparam int RESET_EXIT    = 5;
+  localparam int COUNT_LIMIT   = 255;
   localparam int NEVER         = 1 << 30;
+
+  // Outputs are judged from this cycle after power-up, since a netlist from a random start may see no
+  // falling edge on the reset pins at time zero
+  localparam int JUDGED_FROM   = 8;
 
   // Traffic profiles
   localparam int PROFILE_WORKLOAD = 0;
@@ -309,7 +314,6 @@ module emmett_dir_tb;
 
   function automatic void link_step(int p);
     request_t    request;
-    int          id;
     logic [31:0] junk;
 
     // Partner reset
@@ -330,7 +334,7 @@ module emmett_dir_tb;
       link_up[p] = 1'b1;
 
     // Egress messages
-    if (tx_valid[p] && cycle >= RESET_ENTRY) begin
+    if (tx_valid[p] && cycle >= JUDGED_FROM) begin
       last_activity = cycle;
       if (cycle >= quiet_from && quiet[p])
         error($sformatf("port %0d: tx_valid during reset or directory clear", p));
@@ -349,7 +353,7 @@ module emmett_dir_tb;
     end
 
     // Ingress credits
-    if (rx_credit[p] && cycle >= RESET_ENTRY) begin
+    if (rx_credit[p] && cycle >= JUDGED_FROM) begin
       last_activity = cycle;
       credit_pulses++;
       if (cycle >= quiet_from && quiet[p] && cycle < credit_allowed_from)
@@ -398,7 +402,7 @@ module emmett_dir_tb;
       held_credits[p]--;
       sent[p]++;
       last_activity = cycle;
-      id = scoreboard.add(request, cycle);
+      void'(scoreboard.add(request, cycle));
     end
   endfunction
 
@@ -458,7 +462,7 @@ module emmett_dir_tb;
     ar_fire = 1'b0;
 
     // Responses, taken at the next edge since bready and rready stay high
-    if (axi_bvalid && ctl_edges > RESET_ENTRY) begin
+    if (axi_bvalid && cycle >= JUDGED_FROM) begin
       if (!(axi_active && axi_current.write && aw_done && w_done))
         error("AXI write response without a write in progress");
       else begin
@@ -468,7 +472,7 @@ module emmett_dir_tb;
         axi_finished++;
       end
     end
-    if (axi_rvalid && ctl_edges > RESET_ENTRY) begin
+    if (axi_rvalid && cycle >= JUDGED_FROM) begin
       if (!(axi_active && !axi_current.write && ar_done))
         error("AXI read data without a read in progress");
       else begin
@@ -559,7 +563,7 @@ module emmett_dir_tb;
   endtask
 
   // ==========================================================================
-  // Sequencing helpers
+  // Sequencing tasks
   // ==========================================================================
 
   task automatic step(int count);
@@ -927,10 +931,22 @@ module emmett_dir_tb;
         check_count("protocol", value[23:16], summary.protocol_low, summary.protocol_high);
         check_count("uncorrectable", value[15:8], summary.uncorrectable_low, summary.uncorrectable_high);
         check_count("correctable", value[7:0], summary.correctable_low, summary.correctable_high);
+        axi_read(REG_FLAGS, value);
+        check_flag("protocol", value[2], summary.protocol_low, summary.protocol_high);
+        check_flag("uncorrectable", value[1], summary.uncorrectable_low, summary.uncorrectable_high);
+        check_flag("correctable", value[0], summary.correctable_low, summary.correctable_high);
       end
     end
-    $display("NOTE cycle %0d: epoch of %0d requests checked%s", cycle, summary.requests, complete ? "" : " for order only");
+    if (complete)
+      $display("NOTE cycle %0d: epoch of %0d requests checked", cycle, summary.requests);
+    else
+      $display("NOTE cycle %0d: epoch of %0d requests checked for order only", cycle, summary.requests);
   endtask
+
+  function automatic void check_flag(string what, logic value, int low, int high);
+    if ((low > 0 && !value) || (high == 0 && value))
+      error($sformatf("ERR_FLAGS %s reads %0d, the model gives %0d to %0d events", what, value, low, high));
+  endfunction
 
   function automatic void check_count(string what, logic [7:0] value, int low, int high);
     int low_limit;
@@ -1111,7 +1127,6 @@ module emmett_dir_tb;
   // Cases found by the protocol models, with their messages written out
   task automatic protocol_cases();
     logic [39:0] x;
-    logic [39:0] y;
     int          tags [$];
     int          t;
 
@@ -1194,9 +1209,13 @@ module emmett_dir_tb;
       step(30);
     end
 
-    // Random requests from every port to sixteen lines in three sets
+    // Random requests from every port to sixteen lines in three sets, with half the links slowed
+    for (int p = 0; p < 4; p++) begin
+      send_percent[2 * p] = 70;
+      drain_percent[2 * p] = 60;
+    end
     start_background(10, PROFILE_COLLIDE);
-    step(2500);
+    step(3000);
     stop_background();
     drain();
     check_epoch(1'b1, -1, 1'b1);
@@ -1589,8 +1608,15 @@ module emmett_dir_tb;
       end
     drain();
 
-    // The next arm waits until this round's write has been made
+    // The next arm waits until this round's write has been made. Counts are checked and cleared every 64
+    // rounds, before they saturate.
     for (int r = 0; r < rounds; r++) begin
+      if (r % 64 == 0) begin
+        drain();
+        if (r > 0)
+          expect_register(REG_COUNT, r > 256 ? 32'h4000 : 32'h40, 32'hFFFF, $sformatf("counts after sweep round %0d", r));
+        axi_write(REG_CLEAR, 32'h3);
+      end
       bank = r % 8;
       way = r % 4;
       first_bit = (r / 4) % 64;
@@ -1604,6 +1630,7 @@ module emmett_dir_tb;
       step(9);
     end
     drain();
+    expect_register(REG_COUNT, 32'h4000, 32'hFFFF, "counts after the double-bit rounds");
     expect_register(REG_STATUS, 32'h0, 32'h7, "STATUS after the sweep");
   endtask
 
@@ -1623,7 +1650,7 @@ module emmett_dir_tb;
     wait_credits(cycle);
     errors_visibility();
     errors_sweep();
-    check_epoch(1'b1, -1, 1'b1);
+    check_epoch(1'b1, -1, 1'b0);
 
     // Double-bit errors with the miss 1 to 5 cycles after the first reader, later, and as the first reader
     for (int round = 0; round < 7; round++) begin
@@ -1653,7 +1680,6 @@ module emmett_dir_tb;
   // ==========================================================================
 
   task automatic test_resets();
-    logic [31:0] value;
     logic [31:0] count_before;
     logic [39:0] owned [4];
     logic [39:0] shared;
@@ -1766,6 +1792,147 @@ module emmett_dir_tb;
   endtask
 
   // ==========================================================================
+  // Test: age order
+  // ==========================================================================
+
+  // A stalled egress port holds the ordering while the windows of six other ports fill in a known order. The
+  // banks follow that order, so no entry is ever blocked, and the picks must follow age exactly: arrival, and
+  // port number within a cycle. Every such request has the same home, whose port then shows the order.
+  // Feeders still in their port's queue enter its window later, and so are younger than all of them.
+  task automatic test_age_order();
+    int          stalled_port;
+    int          feeder;
+    int          home;
+    int          set;
+    int          quiet_cycles;
+    int          pulses;
+    int          picked;
+    int          first_bank;
+    int          at;
+    int          arrival_cycle [$];
+    int          arrival_port [$];
+    int          expected [$];
+    int          observed [$];
+    int          tags [$];
+    int          left [PORTS];
+    int          sent_before;
+    int          waiting;
+    int          feeders;
+    int          window_feeders;
+    int          feeder_tags [$];
+    set_links(8, 100);
+    bring_up();
+    set = 0;
+    for (int round = 0; round < 8; round++) begin
+      stalled_port = round;
+      feeder = (round + 1) % 8;
+      home = round % 2 == 0 ? (round + 2 + below(6)) % 8 : feeder;
+
+      // Feeders fill the stalled port until ordering stops
+      drain_hold[stalled_port] = 1'b1;
+      sent_before = sent[feeder];
+      feeders = round % 2 == 0 ? 80 : 100;
+      feeder_tags.delete();
+      for (int k = 0; k < feeders; k++) begin
+        feeder_tags.push_back(send(feeder, GET_S, line_address(stalled_port, k % 8, set), cycle + 2 + k));
+        if (k % 8 == 7)
+          set = (set + 1) % 256;
+      end
+      step(80);
+      quiet_cycles = 0;
+      while (quiet_cycles < 40) begin
+        pulses = credit_pulses;
+        step(1);
+        quiet_cycles = credit_pulses == pulses ? quiet_cycles + 1 : 0;
+      end
+      picked = credits_received[feeder] - INGRESS_CREDITS - sent_before;
+      waiting = sent[feeder] - sent_before - picked;
+      if (picked >= feeders)
+        error($sformatf("round %0d: port %0d took all feeders without stopping the ordering", round, stalled_port));
+      window_feeders = waiting < WINDOW_DEPTH ? waiting : WINDOW_DEPTH;
+      first_bank = (picked + window_feeders) % 8;
+
+      // Arrivals of up to seven requests on each of the six other ports, sometimes two in one cycle
+      for (int p = 0; p < PORTS; p++)
+        left[p] = p == stalled_port || p == feeder ? 0 : WINDOW_DEPTH;
+      arrival_cycle.delete();
+      arrival_port.delete();
+      at = cycle + 2;
+      for (int k = 0; k < 6 * WINDOW_DEPTH; k++) begin
+        int port;
+        port = below(8);
+        while (left[port] == 0)
+          port = (port + 1) % 8;
+        left[port]--;
+        arrival_cycle.push_back(at);
+        arrival_port.push_back(port);
+        if (below(10) < 7)
+          at++;
+      end
+
+      // Age order is by cycle, then port. A port drawn twice for one cycle sends the second a cycle later.
+      for (int i = 0; i < arrival_cycle.size(); i++)
+        for (int j = i + 1; j < arrival_cycle.size(); j++)
+          if (arrival_cycle[j] == arrival_cycle[i] && arrival_port[j] == arrival_port[i])
+            for (int k = j; k < arrival_cycle.size(); k++)
+              arrival_cycle[k]++;
+      for (int i = 1; i < arrival_cycle.size(); i++)
+        for (int j = i; j > 0 && arrival_cycle[j] == arrival_cycle[j - 1] && arrival_port[j] < arrival_port[j - 1]; j--) begin
+          int port;
+          port = arrival_port[j];
+          arrival_port[j] = arrival_port[j - 1];
+          arrival_port[j - 1] = port;
+        end
+      // Where the home is the feeder's port, its commits show the feeders in the window ahead of the new
+      // entries and those in the queue behind them
+      expected.delete();
+      tags.delete();
+      if (home == feeder)
+        for (int k = picked; k < picked + window_feeders; k++)
+          expected.push_back(feeder * 4096 + feeder_tags[k]);
+      foreach (arrival_cycle[k]) begin
+        tags.push_back(send(arrival_port[k], GET_S, line_address(home, (first_bank + k) % 8, set), arrival_cycle[k]));
+        expected.push_back(arrival_port[k] * 4096 + tags[k]);
+        if (k % 8 == 7)
+          set = (set + 1) % 256;
+      end
+      if (home == feeder)
+        for (int k = picked + window_feeders; k < feeders; k++)
+          expected.push_back(feeder * 4096 + feeder_tags[k]);
+      set = (set + 1) % 256;
+      step(arrival_cycle[arrival_cycle.size() - 1] - cycle + 10);
+      if (credit_pulses != pulses)
+        error($sformatf("round %0d: ordering went on while the windows filled", round));
+
+      // Release, then read the order at the home port
+      drain_hold[stalled_port] = 1'b0;
+      drain();
+      observed.delete();
+      for (int k = 0; k < scoreboard.stream_owner[home].size(); k++) begin
+        int id;
+        id = scoreboard.stream_owner[home][k];
+        if (int'(scoreboard.records[id].first_index[home]) == k
+            && ((scoreboard.records[id].request.port == 3'(feeder) && home == feeder
+                 && scoreboard.records[id].request.tag >= 12'(feeder_tags[picked]) && scoreboard.records[id].request.tag <= 12'(feeder_tags[feeders - 1]))
+                || (scoreboard.records[id].request.port != 3'(feeder) && scoreboard.records[id].send_cycle >= arrival_cycle[0])))
+          observed.push_back(int'(scoreboard.records[id].request.port) * 4096 + int'(scoreboard.records[id].request.tag));
+      end
+      $display("NOTE cycle %0d: round %0d, port %0d stalled after %0d feeders with %0d waiting, %0d entries seen at port %0d",
+               cycle, round, stalled_port, picked, waiting, observed.size(), home);
+      if (observed != expected) begin
+        error($sformatf("round %0d: %0d window entries not picked in age order", round, expected.size()));
+        foreach (expected[k])
+          if (k < observed.size() && observed[k] != expected[k]) begin
+            $display("  first difference at %0d: expected port %0d tag %0d, picked port %0d tag %0d", k,
+                     expected[k] / 4096, expected[k] % 4096, observed[k] / 4096, observed[k] % 4096);
+            break;
+          end
+      end
+    end
+    check_epoch(1'b1, -1, 1'b1);
+  endtask
+
+  // ==========================================================================
   // Test: full queues
   // ==========================================================================
 
@@ -1833,11 +2000,11 @@ module emmett_dir_tb;
     background_on = 1'b0;
     background_percent = 0;
     background_profile = 0;
-    quiet_from = RESET_ENTRY;
+    quiet_from = JUDGED_FROM;
     credit_allowed_from = NEVER;
     clk_reset_from = NEVER;
     clk_reset_until = NEVER;
-    ctl_reset_from_edge = RESET_ENTRY;
+    ctl_reset_from_edge = JUDGED_FROM / 2;
     ctl_reset_until_edge = NEVER;
     axi_reset_edge = -1;
     first_ready_cycle = -1;
@@ -1892,6 +2059,7 @@ module emmett_dir_tb;
       "errors":       test_errors();
       "resets":       test_resets();
       "queues_full":  test_queues_full();
+      "age_order":    test_age_order();
       default:        error($sformatf("unknown test %s", test_name));
     endcase
 

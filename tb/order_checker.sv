@@ -290,6 +290,8 @@ package order_checker;
             lookup(records[members[i]].request, level[n].state, state, outcome);
             if (outcome.fatal || outcome.messages != records[members[i]].observed)
               continue;
+            if (outcome.lost_injection)
+              error($sformatf("%s was to take the injection but changes nothing", describe(members[i])));
             child = level[n];
             child.applied[64 + offset] = 1'b1;
             while (child.applied[64]) begin

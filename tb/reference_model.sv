@@ -10,11 +10,9 @@ package reference_model;
 
   localparam int PORTS           = 8;
   localparam int BANKS           = 8;
-  localparam int SETS            = 256;
   localparam int WAYS            = 4;
   localparam int WINDOW_DEPTH    = 7;
   localparam int INGRESS_CREDITS = 64 + WINDOW_DEPTH;
-  localparam int COUNT_LIMIT     = 255;
 
   // Requests
   localparam logic [3:0] GET_S = 4'd1;
@@ -91,14 +89,8 @@ package reference_model;
     logic      lost_injection;
   } outcome_t;
 
-  typedef struct packed {
-    logic [7:0] protocol;
-    logic [7:0] uncorrectable;
-    logic [7:0] correctable;
-  } counts_t;
-
   // ==========================================================================
-  // Field helpers
+  // Field functions
   // ==========================================================================
 
   function automatic logic [2:0] bank_of(logic [39:0] address);
@@ -123,18 +115,6 @@ package reference_model;
 
   function automatic logic [63:0] message_word(logic [3:0] opcode, logic [2:0] source, logic [11:0] tag, logic [39:0] address);
     return {opcode, source, tag, address, 5'b0};
-  endfunction
-
-  function automatic counts_t saturating_add(counts_t counts, logic protocol, logic uncorrectable, logic correctable);
-    counts_t result;
-    result = counts;
-    if (protocol && result.protocol != 8'hFF)
-      result.protocol = result.protocol + 8'd1;
-    if (uncorrectable && result.uncorrectable != 8'hFF)
-      result.uncorrectable = result.uncorrectable + 8'd1;
-    if (correctable && result.correctable != 8'hFF)
-      result.correctable = result.correctable + 8'd1;
-    return result;
   endfunction
 
   function automatic string opcode_name(logic [3:0] opcode);
@@ -367,59 +347,5 @@ package reference_model;
     else
       outcome.lost_injection = request.inject;
   endfunction
-
-  // ==========================================================================
-  // Whole directory, for requests in a known order
-  // ==========================================================================
-
-  class directory_model;
-    set_t        sets [BANKS][SETS];
-    counts_t     counts;
-    logic [2:0]  flags;
-    logic [13:0] last_event;
-    logic        stopped;
-
-    function new();
-      clear();
-    endfunction
-
-    // State after a clk reset
-    function void clear();
-      for (int b = 0; b < BANKS; b++)
-        for (int s = 0; s < SETS; s++)
-          sets[b][s] = '0;
-      counts = '0;
-      flags = 3'b000;
-      last_event = '0;
-      stopped = 1'b0;
-    endfunction
-
-    function outcome_t apply(request_t request);
-      outcome_t   outcome;
-      set_t       next;
-      logic [2:0] bank;
-      logic [7:0] set;
-
-      bank = bank_of(request.address);
-      set = set_of(request.address);
-      lookup(request, sets[bank][set], next, outcome);
-      sets[bank][set] = next;
-      counts = saturating_add(counts, outcome.protocol, outcome.uncorrectable, outcome.correctable);
-      flags = flags | {outcome.protocol, outcome.uncorrectable, outcome.correctable};
-      if (outcome.uncorrectable)
-        last_event = {2'd2, 1'b0, bank, set};
-      else if (outcome.protocol)
-        last_event = {2'd3, 1'b0, bank, set};
-      else if (outcome.correctable)
-        last_event = {2'd1, 1'b0, bank, set};
-      if (outcome.fatal)
-        stopped = 1'b1;
-      return outcome;
-    endfunction
-
-    function set_t state_of(logic [39:0] address);
-      return sets[bank_of(address)][set_of(address)];
-    endfunction
-  endclass
 
 endpackage
