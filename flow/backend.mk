@@ -1,0 +1,40 @@
+# ----------------------------------------------------------------------------
+# backend.mk    Clock tree, routing and final views of EMMETT-DIR
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+$(BUILD)/cts/inputs.sha256: $(BUILD)/place/place.odb FORCE
+	$(call hash,$< flow/cts.tcl $(STAGE_SCRIPTS) constraints/func.sdc)
+
+$(BUILD)/cts/cts.odb: $(BUILD)/cts/inputs.sha256
+	$(stage)
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+$(BUILD)/route/inputs.sha256: $(BUILD)/cts/cts.odb FORCE
+	$(call hash,$< flow/route.tcl $(STAGE_SCRIPTS) constraints/func.sdc)
+
+$(BUILD)/route/route.odb: $(BUILD)/route/inputs.sha256
+	$(stage)
+
+# ----------------------------------------------------------------------------
+# Final views
+# ----------------------------------------------------------------------------
+
+# final.tcl also writes the DEF, the netlist, the GDS and the picture
+$(BUILD)/final/inputs.sha256: $(BUILD)/route/route.odb FORCE
+	$(call hash,$< flow/final.tcl $(STAGE_SCRIPTS) constraints/func.sdc)
+
+$(BUILD)/final/final.odb: $(BUILD)/final/inputs.sha256
+	rm -f $(@D)/final.gds
+	$(stage)
+
+.PHONY: cts route final
+cts:   $(BUILD)/cts/cts.odb
+route: $(BUILD)/route/route.odb
+final: $(BUILD)/final/final.odb
