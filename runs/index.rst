@@ -9,13 +9,13 @@ Run table
 Each row is one run of the flow from committed files. The stage is the last
 one reached. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 10%
 on the SRAM macros and 30 ps of setup uncertainty, and rests on the SRAMs'
-typical-only timing views, so it is an estimate. Hold before the clock tree
-is against ideal clocks. Area is the standard-cell and macro area over the
+typical-only timing views, so it is an estimate. Hold is the worst hold slack, against ideal clocks before the clock tree. Area is the standard-cell and macro area over the
 core.
 
-======  ==========  =========  ======  ========  ========  ========  =====  ==========  ============================
-Run     Commit      Stage      WNS ps  TNS ps    Hold ps   Overflow  DRC    Area um2    Record
-======  ==========  =========  ======  ========  ========  ========  =====  ==========  ============================
-r01     a9216e9     synthesis  n/a     n/a       n/a       n/a       n/a    32,070      r01_window_depth.rst
-r02     a65860f     placement  +35.3   0         -7.1      n/a       n/a    35,833      r02_first_placement.rst
-======  ==========  =========  ======  ========  ========  ========  =====  ==========  ============================
+======  ==========  ==========  ======  ========  ========  ========  =====  ==========  ============================
+Run     Commit      Stage       WNS ps  TNS ps    Hold ps   Overflow  DRC    Area um2    Record
+======  ==========  ==========  ======  ========  ========  ========  =====  ==========  ============================
+r01     a9216e9     synthesis   n/a     n/a       n/a       n/a       n/a    32,070      r01_window_depth.rst
+r02     a65860f     placement   +35.3   0         -7.1      n/a       n/a    35,833      r02_first_placement.rst
+r03     621d957     clock tree  +10.4   0         -4.4      n/a       n/a    37,548      r03_clock_tree.rst
+======  ==========  ==========  ======  ========  ========  ========  =====  ==========  ============================
