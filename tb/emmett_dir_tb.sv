@@ -31,6 +31,7 @@ module emmett_dir_tb;
   localparam int RESET_EXIT    = 5;
   localparam int COUNT_LIMIT   = 255;
   localparam int NEVER         = 1 << 30;
+  localparam int SWEEP_ROUNDS  = 96;
 
   // Outputs are judged from this cycle after power-up, since a netlist from a random start may see no
   // falling edge on the reset pins at time zero
@@ -908,7 +909,9 @@ module emmett_dir_tb;
     summary = scoreboard.finish(complete, fatal_id);
     if (complete && summary.valid) begin
 
-      // Near a fatal request the credit of each request ordered or dropped around the stop may or may not return
+      // Near a fatal request a credit owed when the stop takes effect may never return. A reserved opcode,
+      // and a silent request picked after the last served one but before the stop's limit, may or may not
+      // have been ordered. Any other silent request must return none.
       for (int p = 0; p < PORTS; p++) begin
         spare[p] = 0;
         deficit[p] = 0;
@@ -917,9 +920,9 @@ module emmett_dir_tb;
         foreach (scoreboard.records[id])
           if (scoreboard.records[id].send_cycle >= scoreboard.records[fatal_id].send_cycle
               && scoreboard.records[id].send_cycle <= scoreboard.records[fatal_id].send_cycle + 8) begin
-            if (scoreboard.records[id].ports == 8'h00)
+            if (!is_request(scoreboard.records[id].request.opcode) || scoreboard.records[id].unsure)
               spare[scoreboard.records[id].request.port]++;
-            else
+            else if (scoreboard.records[id].ports != 8'h00 || scoreboard.records[id].ordered || id == fatal_id)
               deficit[scoreboard.records[id].request.port]++;
           end
       for (int p = 0; p < PORTS; p++)
@@ -1474,9 +1477,11 @@ module emmett_dir_tb;
   endtask
 
   // Double-bit error: a lookup marks the way, hits to good ways are served, a miss in the set stops the hub.
-  // Seven requests to other banks follow the miss one a cycle. Those ordered within five picks of it may
-  // complete, and none later.
-  task automatic errors_uncorrectable(int miss_offset, int hits[$], int set, logic first_reader = 1'b1, int reserved_offset = -1);
+  // Seven requests to other banks follow the miss one a cycle, and in some rounds a second miss in the marked
+  // set. The stop may come one to six picks after the miss. Every request picked before the last served one
+  // was ordered, so the model must explain it, and the second miss then sends nothing.
+  task automatic errors_uncorrectable(int miss_offset, int hits[$], int set, logic first_reader = 1'b1, int reserved_offset = -1,
+                                      logic second_miss = 1'b0);
     logic [39:0] a;
     logic [39:0] b;
     logic [39:0] c;
@@ -1488,6 +1493,8 @@ module emmett_dir_tb;
     int          id;
     int          pulses;
     int          late [$];
+    int          follower_ports [$];
+    int          last_served;
     a = line_address(1, 4, set);
     b = line_address(2, 4, set);
     c = line_address(6, 4, set);
@@ -1508,8 +1515,14 @@ module emmett_dir_tb;
       plan_add(5, 4'd13, c, reserved_offset);
     fatal_index = plan.size();
     plan_add(0, GET_S, c, miss_offset);
-    for (int k = 1; k <= 7; k++)
+    for (int k = 1; k <= 7; k++) begin
       plan_add(k, GET_S, line_address(k, follower_banks[k - 1], set), miss_offset + k);
+      follower_ports.push_back(k);
+    end
+    if (second_miss) begin
+      plan_add(0, GET_M, line_address(3, 4, set), miss_offset + 1);
+      follower_ports.push_back(0);
+    end
     launch(tags);
     picks = planned_pick;
     step(40);
@@ -1517,11 +1530,26 @@ module emmett_dir_tb;
     expect_register(REG_STATUS, 32'h2, 32'h7, "STATUS fatal");
     expect_register(REG_FLAGS, 32'h2, 32'h2, "ERR_FLAGS uncorrectable");
     expect_register(REG_ADDR, {18'b0, 2'd2, 1'b0, 3'd4, 8'(set)}, 32'h37FF, "ERR_ADDR uncorrectable");
+
+    // Where the stop came
+    last_served = picks[fatal_index];
     for (int k = fatal_index + 1; k < tags.size(); k++) begin
-      id = id_of(k - fatal_index, tags[k]);
-      if (picks[k] >= picks[fatal_index] + 6 && id >= 0 && scoreboard.records[id].ports != 8'h00)
-        error($sformatf("%s served %0d picks after the fatal request", scoreboard.describe(id), picks[k] - picks[fatal_index]));
+      id = id_of(follower_ports[k - fatal_index - 1], tags[k]);
+      if (id < 0)
+        error($sformatf("follower %0d of the fatal request was not sent", k - fatal_index));
+      else if (scoreboard.records[id].ports != 8'h00 && picks[k] > last_served)
+        last_served = picks[k];
     end
+    if (last_served >= picks[fatal_index] + 6)
+      error($sformatf("a request served %0d picks after the fatal request", last_served - picks[fatal_index]));
+    for (int k = fatal_index + 1; k < tags.size(); k++) begin
+      id = id_of(follower_ports[k - fatal_index - 1], tags[k]);
+      if (id >= 0 && picks[k] < last_served)
+        scoreboard.records[id].ordered = 1'b1;
+      else if (id >= 0 && picks[k] > last_served && picks[k] < picks[fatal_index] + 6)
+        scoreboard.records[id].unsure = 1'b1;
+    end
+    $display("NOTE cycle %0d: last request served %0d picks after the fatal request", cycle, last_served - picks[fatal_index]);
 
     // Stopped: no request leaves a window, no credit returns
     pulses = credit_pulses;
@@ -1671,7 +1699,7 @@ module emmett_dir_tb;
         5: begin miss = 12; hits = '{1, 2, 3, 8}; end
         default: miss = 0;
       endcase
-      errors_uncorrectable(miss, hits, 20 + round, round < 6, round == 4 ? 3 : -1);
+      errors_uncorrectable(miss, hits, 20 + round, round < 6, round == 4 ? 3 : -1, round % 2 == 1);
     end
   endtask
 
@@ -1799,6 +1827,8 @@ module emmett_dir_tb;
   // banks follow that order, so no entry is ever blocked, and the picks must follow age exactly: arrival, and
   // port number within a cycle. Every such request has the same home, whose port then shows the order.
   // Feeders still in their port's queue enter its window later, and so are younger than all of them.
+  // Later rounds send one request a cycle and choose each next port so that the k-th entry of one port and the
+  // m-th of another, taken from empty windows, contend as the two oldest in an order not yet seen.
   task automatic test_age_order();
     int          stalled_port;
     int          feeder;
@@ -1820,13 +1850,22 @@ module emmett_dir_tb;
     int          feeders;
     int          window_feeders;
     int          feeder_tags [$];
+    logic        covered [PORTS * WINDOW_DEPTH][PORTS * WINDOW_DEPTH];
+    int          rank [PORTS];
+    int          entry [$];
+    int          pairs;
     set_links(8, 100);
     bring_up();
     set = 0;
-    for (int round = 0; round < 8; round++) begin
-      stalled_port = round;
+    foreach (covered[i, j])
+      covered[i][j] = 1'b0;
+    for (int round = 0; round < 8 + SWEEP_ROUNDS; round++) begin
+      stalled_port = round % 8;
       feeder = (round + 1) % 8;
-      home = round % 2 == 0 ? (round + 2 + below(6)) % 8 : feeder;
+      if (round >= 8)
+        home = (round + 2) % 8;
+      else
+        home = round % 2 == 0 ? (round + 2 + below(6)) % 8 : feeder;
 
       // Feeders fill the stalled port until ordering stops
       drain_hold[stalled_port] = 1'b1;
@@ -1857,18 +1896,50 @@ module emmett_dir_tb;
         left[p] = p == stalled_port || p == feeder ? 0 : WINDOW_DEPTH;
       arrival_cycle.delete();
       arrival_port.delete();
+      entry.delete();
       at = cycle + 2;
+      for (int p = 0; p < PORTS; p++)
+        rank[p] = 0;
       for (int k = 0; k < 6 * WINDOW_DEPTH; k++) begin
         int port;
-        port = below(8);
-        while (left[port] == 0)
-          port = (port + 1) % 8;
+        if (round < 8) begin
+          port = below(8);
+          while (left[port] == 0)
+            port = (port + 1) % 8;
+        end
+        else begin
+          int best_score;
+          int start;
+          port = -1;
+          best_score = 0;
+          start = below(8);
+          for (int offset = 0; offset < PORTS; offset++) begin
+            int candidate;
+            int score;
+            candidate = (start + offset) % 8;
+            if (left[candidate] == 0)
+              continue;
+            score = left[candidate];
+            if (k > 0 && candidate != arrival_port[k - 1]
+                && !covered[entry[k - 1]][candidate * WINDOW_DEPTH + rank[candidate]])
+              score += 100;
+            if (port < 0 || score > best_score) begin
+              port = candidate;
+              best_score = score;
+            end
+          end
+        end
         left[port]--;
+        entry.push_back(port * WINDOW_DEPTH + rank[port]);
+        rank[port]++;
         arrival_cycle.push_back(at);
         arrival_port.push_back(port);
-        if (below(10) < 7)
+        if (round >= 8 || below(10) < 7)
           at++;
       end
+      for (int k = 1; k < entry.size(); k++)
+        if (round >= 8 && arrival_port[k] != arrival_port[k - 1])
+          covered[entry[k - 1]][entry[k]] = 1'b1;
 
       // Age order is by cycle, then port. A port drawn twice for one cycle sends the second a cycle later.
       for (int i = 0; i < arrival_cycle.size(); i++)
@@ -1917,8 +1988,9 @@ module emmett_dir_tb;
                 || (scoreboard.records[id].request.port != 3'(feeder) && scoreboard.records[id].send_cycle >= arrival_cycle[0])))
           observed.push_back(int'(scoreboard.records[id].request.port) * 4096 + int'(scoreboard.records[id].request.tag));
       end
-      $display("NOTE cycle %0d: round %0d, port %0d stalled after %0d feeders with %0d waiting, %0d entries seen at port %0d",
-               cycle, round, stalled_port, picked, waiting, observed.size(), home);
+      if (round < 8)
+        $display("NOTE cycle %0d: round %0d, port %0d stalled after %0d feeders with %0d waiting, %0d entries seen at port %0d",
+                 cycle, round, stalled_port, picked, waiting, observed.size(), home);
       if (observed != expected) begin
         error($sformatf("round %0d: %0d window entries not picked in age order", round, expected.size()));
         foreach (expected[k])
@@ -1929,6 +2001,12 @@ module emmett_dir_tb;
           end
       end
     end
+    pairs = 0;
+    foreach (covered[i, j])
+      if (covered[i][j])
+        pairs++;
+    $display("NOTE cycle %0d: %0d of %0d ordered pairs of entries of different ports contended in the sweep", cycle, pairs,
+             PORTS * WINDOW_DEPTH * (PORTS - 1) * WINDOW_DEPTH);
     check_epoch(1'b1, -1, 1'b1);
   endtask
 

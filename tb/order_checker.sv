@@ -20,6 +20,8 @@ package order_checker;
     logic [7:0][15:0] position;
     logic [7:0][15:0] clock;
     int              order;
+    logic            ordered;
+    logic            unsure;
   } record_t;
 
   // Search node: requests applied so far and the set they leave
@@ -30,6 +32,7 @@ package order_checker;
     logic [15:0]  protocol;
     logic [15:0]  uncorrectable;
     logic [15:0]  correctable;
+    logic [15:0]  fatal_bypassed;
   } node_t;
 
   typedef struct {
@@ -96,6 +99,8 @@ package order_checker;
       record.position = '0;
       record.clock = '0;
       record.order = -1;
+      record.ordered = 1'b0;
+      record.unsure = 1'b0;
       if (id_of[request.port][request.tag] >= 0)
         error($sformatf("tag %0d of port %0d used twice in one epoch", request.tag, request.port));
       id_of[request.port][request.tag] = records.size();
@@ -288,7 +293,7 @@ package order_checker;
             if (((~level[n].applied[offset +: 64]) & predecessors[i]) != 64'b0)
               continue;
             lookup(records[members[i]].request, level[n].state, state, outcome);
-            if (outcome.fatal || outcome.messages != records[members[i]].observed)
+            if ((outcome.fatal && !records[members[i]].ordered) || outcome.messages != records[members[i]].observed)
               continue;
             if (outcome.lost_injection)
               error($sformatf("%s was to take the injection but changes nothing", describe(members[i])));
@@ -302,6 +307,7 @@ package order_checker;
             child.protocol = child.protocol + 16'(outcome.protocol);
             child.uncorrectable = child.uncorrectable + 16'(outcome.uncorrectable);
             child.correctable = child.correctable + 16'(outcome.correctable);
+            child.fatal_bypassed = child.fatal_bypassed + 16'(outcome.fatal && outcome.bypassed);
             seen = 1'b0;
             foreach (next_level[m])
               if (next_level[m] == child) begin
@@ -334,7 +340,7 @@ package order_checker;
         int value [3];
         int extra;
         value = '{int'(level[n].protocol), int'(level[n].uncorrectable), int'(level[n].correctable)};
-        extra = 0;
+        extra = int'(level[n].fatal_bypassed);
 
         // A fatal request taken from the bypass reads no SRAM, and the specification leaves open whether it counts
         if (fatal_id >= 0) begin
@@ -345,7 +351,7 @@ package order_checker;
             fatal_found = 1'b1;
             value[1] = value[1] + int'(outcome.uncorrectable);
             value[2] = value[2] + int'(outcome.correctable);
-            extra = int'(outcome.bypassed);
+            extra = extra + int'(outcome.bypassed);
           end
         end
         for (int k = 0; k < 3; k++) begin
@@ -399,7 +405,9 @@ package order_checker;
     // ========================================================================
 
     // In a complete epoch every request was ordered and its messages sent, so the model applies. Otherwise
-    // a clk reset cut the epoch, and only the order of what was seen is checked.
+    // a clk reset cut the epoch, and only the order of what was seen is checked. Beside a fatal request the
+    // bench marks as ordered the silent requests that were picked before a served one, and the model must
+    // then find each of them fatal.
     function summary_t finish(logic complete, int fatal_id);
       summary_t summary;
       int       replay [$];
@@ -443,18 +451,24 @@ package order_checker;
         else if (id == fatal_id) begin
           if (records[id].ports != 8'h00)
             error($sformatf("fatal %s got messages", describe(id)));
+          summary.ordered[records[id].request.port]++;
         end
         else if (records[id].ports == 8'h00) begin
           if (fatal_id < 0)
             error($sformatf("%s got no messages", describe(id)));
+          else if (records[id].ordered)
+            summary.ordered[records[id].request.port]++;
         end
         else
           summary.ordered[records[id].request.port]++;
       end
 
-      // Group by set in the order found
+      // Group by set in the order found, silent ordered requests last with no precedence
       foreach (replay[k])
         by_set[int'(set_index(records[replay[k]].request.address))].push_back(replay[k]);
+      foreach (records[id])
+        if (fatal_id >= 0 && id != fatal_id && records[id].ordered && records[id].ports == 8'h00 && is_request(records[id].request.opcode))
+          by_set[int'(set_index(records[id].request.address))].push_back(id);
       if (fatal_id >= 0 && !by_set.exists(int'(set_index(records[fatal_id].request.address))))
         by_set[int'(set_index(records[fatal_id].request.address))] = {};
       foreach (by_set[key]) begin
