@@ -21,7 +21,7 @@ after placement is open. The picture above is the placed block of run r02.
 |---|---|
 | RTL, all units at full size, `WINDOW_DEPTH` = 7 | done |
 | Testbench on the RTL (`signoff --only bench`) | passes |
-| Mutants (`signoff --only mutants`) | passes: 28 of 30 and 20 of 20 in control logic; the two survivors are in the open list below |
+| Mutants (`signoff --only mutants`) | passes: 30 of 30, and 20 of 20 in control logic |
 | Murphi models (`make model`) | pass |
 | Four-state simulation, RTL and synthesized netlist | passes |
 | Scan shift simulation, 32 chains of the placed netlist | passes |
