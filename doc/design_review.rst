@@ -131,7 +131,9 @@ integration notes.
        answered but lost in the reset of ``error_log``.
      - serious
      - The AXI ready outputs are also low while the ``clk`` domain is in
-       reset (interface 2).
+       reset (interface 2). They follow that reset one ``clk_ctl`` cycle
+       late, so one transfer can still be accepted at the first edge of the
+       reset, with no effect. This remainder is open.
      - +test=resets, AXI writes during a ``clk`` reset alone and an access
        in the first cycle after it
    * - R2-4

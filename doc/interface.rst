@@ -188,7 +188,15 @@ No port accepts a transfer while the logic behind it is in reset. A
 ``rst_n`` reset therefore also stops the AXI slave from accepting new
 transfers, because every writable register is in the ``clk`` domain. A
 transfer accepted before the ``clk`` reset took effect completes with an
-OKAY response, and the reset then clears its effect. An AXI master must be
+OKAY response, and the reset then clears its effect.
+
+The ready outputs are registered on ``clk_ctl`` from the ``clk`` domain's
+reset as it was one ``clk_ctl`` cycle earlier. In this revision a write or
+a read can therefore still be accepted at the first ``clk_ctl`` edge at or
+after the ``clk`` domain enters reset. Such a transfer completes with an
+OKAY response. A write has no effect, and a read may return values from
+before or after the reset. This falls short of the rule above by that one
+edge. An AXI master must be
 reset with ``ctl_rst_n``, because a transfer in progress gets no response.
 
 A ``clk`` reset clears all coherence state. The sockets' caches and their

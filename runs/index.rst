@@ -12,10 +12,11 @@ on the SRAM macros and 30 ps of setup uncertainty, and rests on the SRAMs'
 typical-only timing views, so it is an estimate. Hold is the worst hold slack, against ideal clocks before the clock tree. Area is the standard-cell and macro area over the
 core.
 
-======  ==========  ==========  ======  ========  ========  ========  =====  ==========  ============================
-Run     Commit      Stage       WNS ps  TNS ps    Hold ps   Overflow  DRC    Area um2    Record
-======  ==========  ==========  ======  ========  ========  ========  =====  ==========  ============================
-r01     a9216e9     synthesis   n/a     n/a       n/a       n/a       n/a    32,070      r01_window_depth.rst
-r02     a65860f     placement   +35.3   0         -7.1      n/a       n/a    35,833      r02_first_placement.rst
-r03     621d957     clock tree  +10.4   0         -4.4      n/a       n/a    37,548      r03_clock_tree.rst
-======  ==========  ==========  ======  ========  ========  ========  =====  ==========  ============================
+=====  =========  ==============  ========  ========  =========  ==========  =====  ==========  =========================
+Run    Commit     Stage           WNS ps    TNS ps    Hold ps    Overflow    DRC    Area um2    Record
+=====  =========  ==============  ========  ========  =========  ==========  =====  ==========  =========================
+r01    a9216e9    synthesis       n/a       n/a       n/a        n/a         n/a    32,070      r01_window_depth.rst
+r02    a65860f    placement       +35.3     0         -7.1       n/a         n/a    35,833      r02_first_placement.rst
+r03    621d957    clock tree      +10.4     0         -4.4       n/a         n/a    37,548      r03_clock_tree.rst
+r04    b27b9f5    global route    n/a       0         n/a        0           n/a    n/a         r04_first_route.rst
+=====  =========  ==============  ========  ========  =========  ==========  =====  ==========  =========================

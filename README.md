@@ -13,9 +13,9 @@ SystemVerilog RTL, implemented flat in ASAP7 at 1.0 GHz with 24 SRAM macros.
 ## Status
 
 The design is not signed off. The RTL, its testbench, the protocol models
-and the flow through placement are complete at full size. Clock tree,
-routing, GDS and the full `signoff run` are not done yet, so every check
-after placement is open. The picture above is the placed block of run r02.
+and the flow through the clock tree are complete at full size. Routing, GDS
+and the full `signoff run` are not done yet, so every check after the clock
+tree is open. The picture above is the placed block of run r02.
 
 | Item | State |
 |---|---|
@@ -27,8 +27,25 @@ after placement is open. The picture above is the placed block of run r02.
 | Scan shift simulation, 32 chains of the placed netlist | passes |
 | Floorplan and SLVT checks on the placed database | pass |
 | `signoff --early` on the placed database | passes (partial by design) |
-| Coverage, gate simulation, equivalence, crossings | not run yet |
-| Clock tree, routing, GDS, extracted timing, IR drop, DRC, LVS | not run yet |
+| Coverage, gate simulation, equivalence, crossings | not run at this commit |
+| Clock tree (run r03) | built; port registers within 22.1 ps of the mean arrival |
+| Global routing (run r04) | no overflow; detailed routing stopped on a script error |
+| Detailed routing, GDS, extracted timing, IR drop, DRC, LVS | not done yet |
+
+Open items beyond the sign-off checks listed in `signoff/pending`:
+
+- The AXI ready outputs follow a `clk` reset one `clk_ctl` cycle late, so one
+  transfer can be accepted at the first edge of that reset, with no effect
+  (interface datasheet, section 2).
+- The bench's pair sweep of the pick order covers 1,179 of the 2,744 pairs
+  of window entries of different ports.
+- The bench check that requests ordered just after a fatal one complete by
+  the reference model has not been seen to fail on a faulty design.
+- A marked directory way that takes one more bit flip can decode as
+  correctable and lose its mark, a limit of the SEC-DED code.
+- The hold repair after the first clock tree inserted 15,349 buffers
+  against a clock skew of 108 ps, with most violating endpoints on scan
+  and SRAM inputs (run r03).
 
 ## Targets and results
 
@@ -46,9 +63,9 @@ it is an estimate.
 | Aspect ratio | 1:1 to 1.25:1 | 1.239 | run r02 |
 | Cells | about 50,000 | 49,594 synthesized, 53,921 placed | runs r01 and r02 |
 | Scan chains | at most 500 flops | 32 chains, at most 465 | run r02 |
-| Hold, SS and FF | met | not measured (no clock tree yet) | |
+| Hold, SS and FF | met | flow estimate after the clock tree: -4.4 ps worst, -13.1 ps total; not extracted | run r03 |
 | Static IR drop | at most 3% | not measured | |
-| Global-route overflow, SRAM pin DRC | none | not measured | |
+| Global-route overflow, SRAM pin DRC | none | overflow 0; DRC not measured (detailed routing not run) | run r04 |
 
 ## Repository
 
