@@ -129,7 +129,7 @@ ci:
 	test $$function -eq 0 -a $$flow -eq 0
 
 ci-function:
-	signoff run signoff/emmett_dir.toml --only lock,design,bench,mutants -j 6 --out $(CI_SIGNOFF)
+	signoff run signoff/emmett_dir.toml --only lock,design,bench,coverage,mutants -j 6 --out $(CI_SIGNOFF)
 	$(MAKE) fourstate
 
 ci-flow: $(BUILD)/place/place.odb

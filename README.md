@@ -27,7 +27,8 @@ tree is open. The picture above is the placed block of run r02.
 | Scan shift simulation, 32 chains of the placed netlist | passes |
 | Floorplan and SLVT checks on the placed database | pass |
 | `signoff --early` on the placed database | passes (partial by design) |
-| Coverage, gate simulation, equivalence, crossings | not run at this commit |
+| Coverage (`signoff --only coverage`, commit 457b87d) | passes: lines 100%, branches 99.2% (249 of 251) |
+| Gate simulation, equivalence, crossings | not run at this commit |
 | Clock tree (run r03) | built; port registers within 22.1 ps of the mean arrival |
 | Global routing (run r04) | no overflow; detailed routing stopped on a script error |
 | Detailed routing, GDS, extracted timing, IR drop, DRC, LVS | not done yet |
@@ -94,7 +95,7 @@ Icarus Verilog, KLayout, and the Debian package `rumur` for `make model`.
 
 | Command | Result |
 |---|---|
-| `make ci` | The test command: lock, design, bench and mutants by `signoff`, the flow through placement with its checks, `signoff --early` on the placed database |
+| `make ci` | The test command: lock, design, bench, coverage and mutants by `signoff`, the four-state simulation, the flow through placement with its checks, `signoff --early` on the placed database |
 | `make synth`, `floorplan`, `pdn`, `place` | The flow up to the named stage, each stage restarting from the saved database of the one before |
 | `make model` | Both Murphi models (outside CI, about three minutes) |
 | `make fourstate`, `make scan-shift` | The four-state and scan shift simulations |
