@@ -1,0 +1,170 @@
+# ----------------------------------------------------------------------------
+# final.tcl    Fill, final views, GDS and sign-off reports
+# ----------------------------------------------------------------------------
+
+source flow/session.tcl
+
+open_stage route
+
+# Fast corner beside the slow one. The macros have one view.
+set fast_libs [string map {_SS_ _FF_} $slow_libs]
+foreach lib $fast_libs {
+  if {$lib ni $slow_libs} {
+    read_liberty $lib
+  }
+}
+define_scene slow -liberty $slow_libs
+define_scene fast -liberty $fast_libs
+
+set ::clock_tree_built 1
+read_constraints $func_sdc
+
+set block  [ord::get_db_block]
+set tech   [ord::get_db_tech]
+set report $build/final
+file mkdir $report
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+# Plain fillers only, of each threshold flavour, since a gap takes the
+# implant of its neighbours. Decap cells carry M1 shapes of their own,
+# which can break spacing to the wires that are already routed.
+set fillers {}
+foreach flavour {L R SL} {
+  lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+filler_placement $fillers
+check_placement -verbose
+global_connect
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+# The views are written before extraction, which drops the router's patches
+save_stage final
+write_def $report/final.def
+
+# The netlist leaves out fill and taps, which have no function
+set physical_only {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+      lappend physical_only [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_only $report/final.v
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+foreach name {PYTHON_EXE FLOW_HOME} {
+  if {![info exists ::env($name)]} {
+    error "$name is not set, so the GDS cannot be streamed"
+  }
+}
+
+# KLayout reads the LEFs from the DEF's folder, so the technology file is
+# made there. Streamed with other paths, the GDS would lose its vias.
+exec $::env(PYTHON_EXE) $::env(FLOW_HOME)/util/generate_klayout_tech.py \
+  --template $platform/KLayout/asap7.lyt --output $report/klayout.lyt \
+  --lef-files $tech_lef {*}$cell_lefs {*}$macro_lefs --reference-dir $report
+
+# The SRAMs have abstracts only, so their cells stay empty in the GDS
+set cell_gds [glob $platform/gds/asap7sc7p5t_28_{L,R,SL}_220121a.gds]
+set ::env(GDS_ALLOW_EMPTY) {fake.*}
+puts [exec klayout -zz -rd design_name=$design -rd in_def=$report/final.def \
+  -rd in_files=[join $cell_gds] -rd seal_file= -rd layer_map= \
+  -rd out_file=$report/final.gds -rd tech_file=$report/klayout.lyt \
+  -r $::env(FLOW_HOME)/util/def2stream.py 2>@1]
+
+# Layout picture, 800 pixels wide. The M1 and M2 rails and the cell
+# outlines are left out, as at this scale they cover everything.
+set die     [$block getDieArea]
+set height  [expr {round(800.0 * [$die dy] / [$die dx])}]
+set picture {
+import sys
+import klayout.lay as lay
+gds, properties, png, height = sys.argv[1:]
+hidden = {19, 20, 235}
+view = lay.LayoutView()
+view.set_config("cell-box-visible", "false")
+view.set_config("text-visible", "false")
+view.load_layout(gds)
+view.load_layer_props(properties)
+layers = view.begin_layers()
+while not layers.at_end():
+    shown = layers.current().dup()
+    shown.visible = shown.source_layer not in hidden
+    view.set_layer_properties(layers, shown)
+    layers.next()
+view.max_hier()
+view.zoom_fit()
+view.save_image(png, 800, int(height))
+}
+exec $::env(PYTHON_EXE) -c $picture $report/final.gds $platform/KLayout/asap7.lyp \
+  $report/layout.png $height
+
+# ----------------------------------------------------------------------------
+# Extraction
+# ----------------------------------------------------------------------------
+
+# The technology LEF gives the cuts no resistance. The platform's
+# estimates (setRC.tcl) do, in ohms a cut.
+foreach {cut ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2} {
+  [$tech findLayer $cut] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $report/final.spef
+foreach scene {slow fast} {
+  read_spef -corner $scene $report/final.spef
+}
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+foreach scene {slow fast} {
+  report_checks -path_delay max -scenes $scene -format slack_only
+  report_checks -path_delay min -scenes $scene -format slack_only
+}
+report_tns
+report_tns -min
+foreach scene {slow fast} {
+  report_clock_skew -scenes $scene
+}
+
+# report_clock_skew counts the clock gates as sinks. The spread that
+# matters is the one over the registers, clock gates and macros left out.
+set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+foreach corner {slow fast} {
+  dict for {clock pins} $latencies {
+    set times [lmap corners [dict values $pins] {expr {[dict get $corners $corner] * 1e12}}]
+    puts [format "Final: %s %s, %d registers from %.1f to %.1f ps, %.1f ps on average" \
+      $corner $clock [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
+      [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+  }
+}
+
+foreach scene {slow fast} {
+  puts "Setup, $scene corner"
+  report_checks -path_delay max -scenes $scene -fields {slew cap fanout} -digits 1
+  puts "Hold, $scene corner"
+  report_checks -path_delay min -scenes $scene -fields {slew cap fanout} -digits 1
+}
+
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report/electrical.rpt
+report_wire_length -summary -detailed_route
+report_design_area
+report_cell_usage
+
+# DRC markers of the detailed router, written by route.tcl
+set file    [open $build/route/drc.rpt]
+set markers [llength [regexp -all -inline {violation type:} [read $file]]]
+close $file
+puts "Final: $markers DRC markers left by the detailed router"
