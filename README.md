@@ -38,6 +38,8 @@ Open items beyond the sign-off checks listed in `signoff/pending`:
 - The AXI ready outputs follow a `clk` reset one `clk_ctl` cycle late, so one
   transfer can be accepted at the first edge of that reset, with no effect
   (interface datasheet, section 2).
+- There is no `make signoff` target yet, which is to rebuild every result
+  and run the full `signoff run`.
 - The bench's pair sweep of the pick order covers 1,179 of the 2,744 pairs
   of window entries of different ports.
 - The bench check that requests ordered just after a fatal one complete by
@@ -57,8 +59,8 @@ it is an estimate.
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Clock | 1.0 GHz | setup slack +35.3 ps at SS, placed | run r02, commit a65860f |
-| Sustained rate, random addresses | at least 0.9 a cycle | 1.00 a cycle | bench `workload`, commit 8e1170f |
-| Uncontended latency | at most 13 cycles | 10 cycles | bench `latency`, commit 8e1170f |
+| Sustained rate, random addresses | at least 0.9 a cycle | 1.00 a cycle | bench `workload`, commit c7b1652 |
+| Uncontended latency | at most 13 cycles | 10 cycles | bench `latency`, commit c7b1652 |
 | SLVT share | at most 32% | 11.6% of 53,921 cells | run r02 |
 | Starting utilization | 50% | 50.0%, core 290.14 x 234.09 um | run r02 |
 | Aspect ratio | 1:1 to 1.25:1 | 1.239 | run r02 |
@@ -96,7 +98,7 @@ Icarus Verilog, KLayout, and the Debian package `rumur` for `make model`.
 | Command | Result |
 |---|---|
 | `make ci` | The test command: lock, design, bench, coverage and mutants by `signoff`, the four-state simulation, the flow through placement with its checks, `signoff --early` on the placed database |
-| `make synth`, `floorplan`, `pdn`, `place` | The flow up to the named stage, each stage restarting from the saved database of the one before |
+| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `final` | The flow up to the named stage, each stage restarting from the saved database of the one before; `route` and `final` have not completed a run yet |
 | `make model` | Both Murphi models (outside CI, about three minutes) |
 | `make fourstate`, `make scan-shift` | The four-state and scan shift simulations |
 
