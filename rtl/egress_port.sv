@@ -61,9 +61,7 @@ module egress_port
   logic                                       queue_read;
   logic                                       read_pending;
   // Bits 4:0 of the queue word are the reserved bits, written as 0 and never read
-  /* verilator lint_off UNUSEDSIGNAL */
   logic [MSG_BITS-1:0]                        queue_read_data;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   logic [CREDIT_BITS-1:0]                     credit_count;
   logic                                       bypass;

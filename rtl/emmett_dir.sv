@@ -98,9 +98,7 @@ module emmett_dir
   // Test
   input  logic                   scan_en,
   // Chains are stitched after placement, so scan_in has no load in the RTL
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [SCAN_CHAINS-1:0] scan_in,
-  /* verilator lint_on UNUSEDSIGNAL */
   output logic [SCAN_CHAINS-1:0] scan_out
 );
 
@@ -532,9 +530,7 @@ module emmett_dir
     .event_fatal          (event_fatal),
     .event_bank           (event_bank),
     .event_set            (event_set),
-    /* verilator lint_off PINCONNECTEMPTY */
     .event_corrected_only ()
-    /* verilator lint_on PINCONNECTEMPTY */
   );
 
   error_log u_error (
