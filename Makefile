@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# Makefile    Build of EMMETT-DIR from synthesis to placement
+# Makefile    Build, checks and sign-off of EMMETT-DIR
 # ----------------------------------------------------------------------------
 
 SHELL       := /bin/bash
@@ -13,11 +13,11 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 .PHONY: all
-all: place
+all: final
 
--include model/model.mk
--include flow/backend.mk
--include tests/checks.mk
+include model/model.mk
+include flow/backend.mk
+include tests/checks.mk
 
 # ----------------------------------------------------------------------------
 # Content hashes
@@ -99,10 +99,27 @@ place:     $(BUILD)/place/place.odb
 # Checks
 # ----------------------------------------------------------------------------
 
-.PHONY: check-floorplan early
+CHECKS         := $(BUILD)/checks
+CHECK_FINAL_DB := $(BUILD)/final/final.odb
+
+.PHONY: check-floorplan check-final early
 check-floorplan: $(BUILD)/place/place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/place/check_floorplan.log
 	$(OPENROAD) scripts/slvt_share.tcl 2>&1 | tee $(BUILD)/place/slvt_share.log
+
+# The final database holds fill and routes. Both scripts leave fill out,
+# and the M7 item fails if it finds no routes there. Neither script starts
+# the flow, and both run even when the first one fails.
+check-final:
+	@test -f $(CHECK_FINAL_DB) || { echo "$(CHECK_FINAL_DB) is missing: make final first"; exit 1; }
+	mkdir -p $(CHECKS)
+	floorplan=0; \
+	FLOORPLAN_DATABASE=$(CHECK_FINAL_DB) FLOORPLAN_ROUTED=1 $(OPENROAD) scripts/check_floorplan.tcl 2>&1 \
+	  | tee $(CHECKS)/check_floorplan_final.log || floorplan=$$?; \
+	share=0; \
+	SLVT_DATABASE=$(CHECK_FINAL_DB) $(OPENROAD) scripts/slvt_share.tcl 2>&1 \
+	  | tee $(CHECKS)/slvt_share_final.log || share=$$?; \
+	test $$floorplan -eq 0 -a $$share -eq 0
 
 early: $(BUILD)/place/place.odb
 	signoff run signoff/emmett_dir.toml --early $<
@@ -135,3 +152,37 @@ ci-function:
 ci-flow: $(BUILD)/place/place.odb
 	$(MAKE) check-floorplan
 	signoff run signoff/emmett_dir.toml --early $< --out $(CI_EARLY)
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# The flow through the final views, the command and the project's own
+# checks. Every step runs even when an earlier one failed, and the target
+# fails at the end if any step failed.
+SIGNOFF_STEPS := final signoff-command fourstate fourstate-netlist scan-shift-final check-floorplan check-final
+SIGNOFF_LOG   := build/signoff/emmett_dir.log
+
+# Under make -n the steps' make lines still run, as dry runs, so their
+# verdicts mean nothing and are not printed.
+DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))
+
+.PHONY: signoff signoff-command
+signoff:
+	@status=0; \
+	verdicts=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then verdict=pass; else verdict=FAIL; status=1; fi; \
+	  if [ $$step = signoff-command ] && [ -s $(SIGNOFF_LOG) ]; then verdict="$$verdict  $$(tail -n 1 $(SIGNOFF_LOG))"; fi; \
+	  verdicts="$$verdicts$$(printf '%-18s %s' $$step "$$verdict")\n"; \
+	done; \
+	$(if $(DRY_RUN),exit 0;) \
+	printf '\nSign-off steps\n%b' "$$verdicts"; \
+	exit $$status
+
+# The command's report stays in build/signoff/emmett_dir, which every run
+# empties, so its output is kept beside that folder
+signoff-command:
+	mkdir -p $(dir $(SIGNOFF_LOG))
+	rm -f $(SIGNOFF_LOG)
+	signoff run signoff/emmett_dir.toml 2>&1 | tee $(SIGNOFF_LOG)

@@ -16,7 +16,13 @@ $(BUILD)/cts/cts.odb: $(BUILD)/cts/inputs.sha256
 # Routing
 # ----------------------------------------------------------------------------
 
-$(BUILD)/route/inputs.sha256: $(BUILD)/cts/cts.odb FORCE
+$(BUILD)/grt/inputs.sha256: $(BUILD)/cts/cts.odb FORCE
+	$(call hash,$< flow/grt.tcl $(STAGE_SCRIPTS) constraints/func.sdc)
+
+$(BUILD)/grt/grt.odb: $(BUILD)/grt/inputs.sha256
+	$(stage)
+
+$(BUILD)/route/inputs.sha256: $(BUILD)/grt/grt.odb FORCE
 	$(call hash,$< flow/route.tcl $(STAGE_SCRIPTS) constraints/func.sdc)
 
 $(BUILD)/route/route.odb: $(BUILD)/route/inputs.sha256
@@ -34,7 +40,8 @@ $(BUILD)/final/final.odb: $(BUILD)/final/inputs.sha256
 	rm -f $(@D)/final.gds
 	$(stage)
 
-.PHONY: cts route final
+.PHONY: cts grt route final
 cts:   $(BUILD)/cts/cts.odb
+grt:   $(BUILD)/grt/grt.odb
 route: $(BUILD)/route/route.odb
 final: $(BUILD)/final/final.odb

@@ -25,6 +25,19 @@ set report $build/final
 file mkdir $report
 
 # ----------------------------------------------------------------------------
+# Net names
+# ----------------------------------------------------------------------------
+
+# The clock tree stage named each macro clock relay's output net after the
+# relay itself. Verilog keeps nets and instances in one name space, so such
+# a net is renamed before any netlist is written.
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
 
@@ -82,32 +95,60 @@ puts [exec klayout -zz -rd design_name=$design -rd in_def=$report/final.def \
   -rd out_file=$report/final.gds -rd tech_file=$report/klayout.lyt \
   -r $::env(FLOW_HOME)/util/def2stream.py 2>@1]
 
-# Layout picture, 800 pixels wide. The M1 and M2 rails and the cell
-# outlines are left out, as at this scale they cover everything.
-set die     [$block getDieArea]
-set height  [expr {round(800.0 * [$die dy] / [$die dx])}]
+# Layout picture, 800 pixels wide, with the routing layers M3 to M7. The
+# SRAMs have no layout, so their outlines are drawn from the database.
+set die    [$block getDieArea]
+set height [expr {round(800.0 * [$die dy] / [$die dx])}]
+set boxes  {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend boxes [format "%.3f %.3f %.3f %.3f" [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+    [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+}
 set picture {
 import sys
+import klayout.db as db
 import klayout.lay as lay
-gds, properties, png, height = sys.argv[1:]
-hidden = {19, 20, 235}
+gds, properties, png, height, boxes = sys.argv[1:]
+
+layout = db.Layout()
+layout.read(gds)
+top = layout.top_cell()
+for instance in list(top.each_inst()):
+    if instance.cell.is_empty():
+        instance.delete()
+outline = layout.layer(999, 0)
+for box in boxes.split(";"):
+    x0, y0, x1, y1 = (float(value) for value in box.split())
+    top.shapes(outline).insert(db.DBox(x0, y0, x1, y1))
+
 view = lay.LayoutView()
-view.set_config("cell-box-visible", "false")
-view.set_config("text-visible", "false")
-view.load_layout(gds)
+for key, value in [("cell-box-visible", "false"), ("text-visible", "false"),
+                   ("grid-visible", "false"), ("background-color", "#ffffff")]:
+    view.set_config(key, value)
+view.show_layout(layout, False)
 view.load_layer_props(properties)
+routing = {30, 40, 50, 60, 70}
 layers = view.begin_layers()
 while not layers.at_end():
     shown = layers.current().dup()
-    shown.visible = shown.source_layer not in hidden
+    shown.visible = shown.source_layer in routing and shown.source_datatype == 0
     view.set_layer_properties(layers, shown)
     layers.next()
+macro = lay.LayerPropertiesNode()
+macro.source = "999/0@1"
+macro.frame_color = 0x000000
+macro.fill_color = 0xd0d0d0
+macro.dither_pattern = 0
+macro.width = 2
+view.insert_layer(view.begin_layers(), macro)
 view.max_hier()
 view.zoom_fit()
 view.save_image(png, 800, int(height))
 }
 exec $::env(PYTHON_EXE) -c $picture $report/final.gds $platform/KLayout/asap7.lyp \
-  $report/layout.png $height
+  $report/layout.png $height [join $boxes ";"]
 
 # ----------------------------------------------------------------------------
 # Extraction

@@ -1,19 +1,10 @@
 # ----------------------------------------------------------------------------
-# route.tcl    Global and detailed routing
+# route.tcl    Detailed routing on the global routes
 # ----------------------------------------------------------------------------
 
 source flow/session.tcl
 
-open_stage cts
-
-# Fast corner beside the slow one. The macros have one view.
-foreach lib [string map {_SS_ _FF_} $slow_libs] {
-  if {$lib ni $slow_libs} {
-    read_liberty $lib
-  }
-}
-define_scene slow -liberty $slow_libs
-define_scene fast -liberty [string map {_SS_ _FF_} $slow_libs]
+open_stage grt
 
 set ::clock_tree_built 1
 read_constraints $func_sdc
@@ -23,71 +14,10 @@ set report $build/route
 file mkdir $report
 
 # ----------------------------------------------------------------------------
-# Global route
-# ----------------------------------------------------------------------------
-
-# Share of each layer's tracks held back from the global router
-set_global_routing_layer_adjustment M2 0.30
-set_global_routing_layer_adjustment M3 0.25
-set_global_routing_layer_adjustment M4 0.20
-set_global_routing_layer_adjustment M5 0.20
-set_global_routing_layer_adjustment M6 0.15
-set_global_routing_layer_adjustment M7 0.15
-
-pin_access
-
-# Without -allow_congestion the router stops with an error on any overflow.
-# A long net that the router leaves on M2 or M3 (36 to 46 ohm/um) can cost
-# over 500 ps, so the layers are assigned by resistance.
-global_route -congestion_report_file $report/congestion.rpt -resistance_aware -verbose
-
-set_propagated_clock [all_clocks]
-estimate_parasitics -global_routing
-report_checks -path_delay max -scenes slow -format slack_only
-report_checks -path_delay min -scenes fast -format slack_only
-
-# ----------------------------------------------------------------------------
-# Repair on the global routes
-# ----------------------------------------------------------------------------
-
-repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -resistance_aware
-
-# Setup takes no margin here, because global routes read slower than the
-# routed wires.
-estimate_parasitics -global_routing
-repair_timing -setup
-repair_timing -hold -hold_margin 5 -max_buffer_percent 40
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -resistance_aware -congestion_report_file $report/congestion_repair.rpt
-write_guides $report/route.guide
-
-estimate_parasitics -global_routing
-foreach scene {slow fast} {
-  report_checks -path_delay max -scenes $scene -format slack_only
-  report_checks -path_delay min -scenes $scene -format slack_only
-}
-report_tns
-report_tns -min
-
-# ----------------------------------------------------------------------------
-# Antennas
-# ----------------------------------------------------------------------------
-
-# The technology LEF holds no antenna rules and the kit no diode, so the
-# checker must find nothing on the global routes.
-set antennas [check_antennas -report_file $report/antenna_global.rpt]
-if {$antennas} {
-  error "$antennas nets break antenna rules after global routing"
-}
-
-# ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
 
+# The guides of the global routes are kept in the database
 detailed_route -output_drc $report/drc.rpt -output_maze $report/maze.log -verbose 1
 
 set antennas [check_antennas -report_file $report/antenna.rpt]

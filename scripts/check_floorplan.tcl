@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# check_floorplan.tcl    Floorplan and scan targets of the placed block
+# check_floorplan.tcl    Floorplan and scan targets on placed and final databases
 # ----------------------------------------------------------------------------
 
 source flow/session.tcl
@@ -7,13 +7,17 @@ source flow/scan.tcl
 
 set database $build/place/place.odb
 
-# Another database, such as a trial's, in place of the placed one
+# Another database, such as the final one, in place of the placed one
 if {[info exists ::env(FLOORPLAN_DATABASE)]} {
   set database $::env(FLOORPLAN_DATABASE)
 }
 if {![file exists $database]} {
   error "no database at $database"
 }
+
+# A database that must hold routes, so that none found is a failure
+set routed_database [expr {[info exists ::env(FLOORPLAN_ROUTED)] && $::env(FLOORPLAN_ROUTED)}]
+
 read_kit
 read_db $database
 read_constraints $func_sdc
@@ -23,16 +27,20 @@ set tech  [ord::get_db_tech]
 set die   [$block getDieArea]
 set core  [$block getCoreArea]
 
+puts "check_floorplan: $database"
+
+# Every item names the database it was judged on
+set stage  [file tail $database]
 set passed 0
 set failed 0
 proc judge {name ok detail} {
-  global passed failed
+  global passed failed stage
   if {$ok} {
     incr passed
-    puts "pass  $name  $detail"
+    puts "pass  $name  $stage  $detail"
   } else {
     incr failed
-    puts "FAIL  $name  $detail"
+    puts "FAIL  $name  $stage  $detail"
   }
 }
 
@@ -100,14 +108,19 @@ judge macros [expr {[dict size $banks] == 8 && [dict size $queues] == 16 && [lle
 # Utilization
 # ----------------------------------------------------------------------------
 
+# Fill and decap cells are left out, so the figure means the same on the
+# placed and the final database
 set core_area  [area $core]
 set macro_area 0.0
 set cell_area  0.0
+set fill       0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set size [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $size}]
+  } elseif {[$master getType] eq "CORE_SPACER"} {
+    incr fill
   } else {
     set cell_area [expr {$cell_area + $size}]
   }
@@ -119,12 +132,14 @@ if {$property eq "NULL"} {
 } else {
   set start [expr {([$property getValue] + $macro_area) / $core_area}]
   judge start_utilization [expr {abs($start - $utilization) <= 0.005}] \
-    [format "%.1f%% of the core at the floorplan (target %.0f%%)" [expr {100 * $start}] [expr {100 * $utilization}]]
+    [format "%.1f%% of the core, from the synthesized cell area recorded at the floorplan (target %.0f%%)" \
+       [expr {100 * $start}] [expr {100 * $utilization}]]
 }
 
 set placed [expr {($cell_area + $macro_area) / $core_area}]
 judge placed_utilization [expr {$placed <= $placed_utilization_limit}] \
-  [format "%.1f%% of the core with taps, scan and repair (at most %.0f%%)" [expr {100 * $placed}] [expr {100 * $placed_utilization_limit}]]
+  [format "%.1f%% of the core with taps, scan and repair, %d fill cells left out (at most %.0f%%)" \
+     [expr {100 * $placed}] $fill [expr {100 * $placed_utilization_limit}]]
 
 set shape [expr {[microns [$core dx]] / [microns [$core dy]]}]
 judge aspect [expr {$shape >= [lindex $aspect_range 0] && $shape <= [lindex $aspect_range 1]}] \
@@ -172,7 +187,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-judge halo [expr {$intruders == 0}] "$intruders cells within $macro_halo um of a macro"
+judge halo [expr {$intruders == 0}] "$intruders cells, taps and fill included, within $macro_halo um of a macro"
 
 # ----------------------------------------------------------------------------
 # Macro orientation
@@ -308,6 +323,94 @@ foreach net [$block getNets] {
   }
 }
 judge reserved_free [expr {$entering == 0}] "$entering supply shapes enter the bands"
+
+# Routed wires and vias of every net. A V6 via puts M7 metal at its top
+# and a V7 via at its bottom.
+set routed     0
+set metal      0
+set intruders  [dict create]
+set path       [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set iterator   [odb::dbWirePathItr]
+set decoder    [odb::dbWireDecoder]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  incr routed
+  set boxes {}
+
+  $iterator begin $wire
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {![$shape isVia]} {
+        if {[$shape getTechLayer] eq $reserved} {
+          lappend boxes [corners $shape]
+        }
+        continue
+      }
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      set x [[$path_shape cget -point] getX]
+      set y [[$path_shape cget -point] getY]
+      foreach box [$via getBoxes] {
+        if {[$box getTechLayer] eq $reserved} {
+          lappend boxes [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                              [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+        }
+      }
+    }
+  }
+
+  # The path iterator skips the router's patches, so the decoder gives each
+  # patch's point and layer. The offsets are read from the wire's own
+  # entries, where opcode 14 (RECT) is followed by three operands.
+  set patches {}
+  $decoder begin $wire
+  for {set opcode [$decoder next]} {$opcode != $::odb::dbWireDecoder_END_DECODE} {set opcode [$decoder next]} {
+    if {$opcode == $::odb::dbWireDecoder_RECT} {
+      lappend patches [list [expr {[$decoder getLayer] eq $reserved}] {*}[$decoder getPoint]]
+    }
+  }
+  if {[lsearch -index 0 $patches 1] >= 0} {
+    set entries {}
+    for {set index 0} {$index < [$wire length]} {incr index} {
+      if {([$wire getOpcode $index] & 0x1f) == 14} {
+        lappend entries $index
+      }
+    }
+    if {[llength $entries] != [llength $patches]} {
+      error "[$net getName]: [llength $patches] patches decoded but [llength $entries] found in the wire"
+    }
+    foreach patch $patches index $entries {
+      lassign $patch on_reserved x y
+      if {!$on_reserved} continue
+      lassign [lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}] x0 y0 x1 y1
+      lappend boxes [list [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
+    }
+  }
+
+  incr metal [llength $boxes]
+  foreach box $boxes {
+    foreach band $bands {
+      if {[overlaps $box $band]} {
+        dict incr intruders [$net getName]
+        break
+      }
+    }
+  }
+}
+
+set entering [tcl::mathop::+ 0 {*}[dict values $intruders]]
+if {!$routed} {
+  judge reserved_routes [expr {!$routed_database}] \
+    "0 routed nets read, [expr {$routed_database ? "but this database must be routed" : "so no wire can enter the bands"}]"
+} else {
+  judge reserved_routes [expr {$entering == 0}] \
+    "$entering of $metal $reserved_layer wire, via and patch shapes of $routed routed nets enter the bands[expr {$entering ? ", nets [lrange [dict keys $intruders] 0 4]" : ""}]"
+}
 
 # ----------------------------------------------------------------------------
 # Layers

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# slvt_share.tcl    SLVT share of the placed standard cells
+# slvt_share.tcl    SLVT share of a database's standard cells
 # ----------------------------------------------------------------------------
 
 source flow/settings.tcl
@@ -9,7 +9,7 @@ set limit 0.32
 
 set database $build/place/place.odb
 
-# Another database, such as a trial's, in place of the placed one
+# Another database, such as the final one, in place of the placed one
 if {[info exists ::env(SLVT_DATABASE)]} {
   set database $::env(SLVT_DATABASE)
 }
@@ -24,11 +24,17 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 read_db $database
 
 # Cells by flavour, the name's last field. Taps, fill and decap are left
-# out, since they carry no logic.
+# out, since they carry no logic, and the final database holds fill of
+# every flavour.
 set flavours [dict create L 0 R 0 SL 0]
+set physical 0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+  if {[$master isBlock]} continue
+  if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+    incr physical
+    continue
+  }
   if {![regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavour]} {
     error "cell [$inst getName] of [$master getName] has no known threshold flavour"
   }
@@ -40,8 +46,9 @@ if {!$cells} {
   error "$database holds no standard cells"
 }
 set share [expr {double([dict get $flavours SL]) / $cells}]
-puts [format "slvt_share: %d cells, LVT %d, RVT %d, SLVT %d, SLVT share %.1f%% (at most %.0f%%)" \
-  $cells [dict get $flavours L] [dict get $flavours R] [dict get $flavours SL] [expr {100 * $share}] [expr {100 * $limit}]]
+puts [format "slvt_share: %s, %d cells, LVT %d, RVT %d, SLVT %d, SLVT share %.1f%% (at most %.0f%%), %d tap, fill and decap cells left out" \
+  [file tail $database] $cells [dict get $flavours L] [dict get $flavours R] [dict get $flavours SL] \
+  [expr {100 * $share}] [expr {100 * $limit}] $physical]
 if {$share > $limit} {
   puts "slvt_share: 0 passed, 1 failed"
   exit 1
