@@ -13,7 +13,7 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 .PHONY: all
-all: final
+all: views
 
 include model/model.mk
 include flow/backend.mk
@@ -160,7 +160,7 @@ ci-flow: $(BUILD)/place/place.odb
 # The flow through the final views, the command and the project's own
 # checks. Every step runs even when an earlier one failed, and the target
 # fails at the end if any step failed.
-SIGNOFF_STEPS := final signoff-command fourstate fourstate-netlist scan-shift-final check-floorplan check-final
+SIGNOFF_STEPS := views signoff-command fourstate fourstate-netlist scan-shift-final check-floorplan check-final
 SIGNOFF_LOG   := build/signoff/emmett_dir.log
 
 # Under make -n the steps' make lines still run, as dry runs, so their

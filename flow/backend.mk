@@ -45,3 +45,24 @@ cts:   $(BUILD)/cts/cts.odb
 grt:   $(BUILD)/grt/grt.odb
 route: $(BUILD)/route/route.odb
 final: $(BUILD)/final/final.odb
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# A Liberty view for each corner, each in a session of its own, and the
+# abstract LEF with the typical one
+VIEW_CORNERS := slow typical fast
+
+$(BUILD)/views/inputs.sha256: $(BUILD)/final/final.odb FORCE
+	$(call hash,$< flow/views.tcl $(STAGE_SCRIPTS) constraints/func.sdc)
+
+$(BUILD)/views/emmett_dir.lef: $(BUILD)/views/inputs.sha256
+	rm -f $@ $(foreach corner,$(VIEW_CORNERS),$(@D)/emmett_dir_$(corner).lib)
+	for corner in $(VIEW_CORNERS); do \
+	  VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl 2>&1 | tee $(@D)/views_$$corner.log; \
+	done
+	test -s $@
+
+.PHONY: views
+views: $(BUILD)/views/emmett_dir.lef

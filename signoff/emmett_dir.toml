@@ -5,6 +5,9 @@
 include = "signoff/emmett_dir.limits.toml"
 design  = "design.json"
 
+# About 73,000 placed cells and 24 macros, flat
+patience = 2
+
 # clk_ctl is clk divided by two outside the block, with aligned rising edges
 related_clocks = [["clk", "clk_ctl"]]
 
