@@ -130,10 +130,10 @@ integration notes.
        write that clears a count or arms the injection. The write is
        answered but lost in the reset of ``error_log``.
      - serious
-     - The AXI ready outputs are also low while the ``clk`` domain is in
-       reset (interface 2). They follow that reset one ``clk_ctl`` cycle
-       late, so one transfer can still be accepted at the first edge of the
-       reset, with no effect. This remainder is open.
+     - The ``clk`` reset synchronizer gives the AXI slave a warning two
+       ``clk`` cycles ahead of its reset, so the ready outputs are low at
+       every ``clk_ctl`` edge at which the ``clk`` domain is in reset, in
+       both phases of ``clk_ctl`` (interface 2, specification 5.2).
      - +test=resets, AXI writes during a ``clk`` reset alone and an access
        in the first cycle after it
    * - R2-4
@@ -141,9 +141,9 @@ integration notes.
        write that clears a count. The asynchronous edge resets some registers
        and not others, and the ``clk`` domain samples a metastable strobe.
      - serious
-     - Each reset synchronizer passes its output through two further ordinary
-       flops before it reaches any synchronous-reset register or port gating
-       (specification 5.2).
+     - Each reset synchronizer passes its output through further ordinary
+       flops, four for ``clk`` and two for ``clk_ctl``, before it reaches any
+       synchronous-reset register or port gating (specification 5.2).
      - +test=resets, each reset alone in mid-traffic with its entry cycle
        checked, and the clock-domain crossing check of sign-off
    * - R2-5

@@ -147,11 +147,28 @@ value given in the integration notes.
 
 ``rst_n`` resets the ``clk`` domain and ``ctl_rst_n`` the ``clk_ctl`` domain.
 Either may be asserted at any time, alone or with the other. Each is
-asserted and released through a synchronizer in its own domain. The domain
-enters reset on the third rising edge of its clock after the pin falls, and
-works normally again from the fifth rising edge after the pin rises. A reset
-must be held low for at least four cycles of its clock. Until a reset takes
-effect, the domain keeps working normally.
+asserted and released through a synchronizer in its own domain. The edges at
+which each domain enters and leaves reset are given below, counted from the
+first rising edge of its clock after the pin changes. A reset must be held
+low for at least four cycles of its clock. Until a reset takes effect, the
+domain keeps working normally.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Domain
+     - Pin
+     - Enters reset on
+     - Works normally again from
+   * - ``clk``
+     - ``rst_n``
+     - Fifth rising edge of ``clk`` after the pin falls
+     - Seventh rising edge of ``clk`` after the pin rises
+   * - ``clk_ctl``
+     - ``ctl_rst_n``
+     - Third rising edge of ``clk_ctl`` after the pin falls
+     - Fifth rising edge of ``clk_ctl`` after the pin rises
 
 The table below gives what each reset does.
 
@@ -178,26 +195,25 @@ The table below gives what each reset does.
      - Cleared
      - Unchanged
    * - ``axi_awready``, ``axi_wready``, ``axi_arready``
-     - Low while the ``clk`` domain is in reset
+     - Low at every ``clk_ctl`` edge at which the ``clk`` domain is in reset
      - Low while the ``clk_ctl`` domain is in reset
    * - ``axi_bvalid``, ``axi_rvalid``
      - Unchanged
      - Low; a transfer in progress is abandoned without a response
 
-No port accepts a transfer while the logic behind it is in reset. A
-``rst_n`` reset therefore also stops the AXI slave from accepting new
-transfers, because every writable register is in the ``clk`` domain. A
-transfer accepted before the ``clk`` reset took effect completes with an
-OKAY response, and the reset then clears its effect.
-
-The ready outputs are registered on ``clk_ctl`` from the ``clk`` domain's
-reset as it was one ``clk_ctl`` cycle earlier. In this revision a write or
-a read can therefore still be accepted at the first ``clk_ctl`` edge at or
-after the ``clk`` domain enters reset. Such a transfer completes with an
-OKAY response. A write has no effect, and a read may return values from
-before or after the reset. This falls short of the rule above by that one
-edge. An AXI master must be
-reset with ``ctl_rst_n``, because a transfer in progress gets no response.
+No port accepts a transfer while the logic behind it is in reset. A ``rst_n``
+reset therefore also stops the AXI slave from accepting new transfers, because
+every writable register is in the ``clk`` domain. The ready outputs are low at
+every ``clk_ctl`` edge from the edge at which the ``clk`` domain enters reset
+up to, but not including, the first edge at which it works normally again,
+whatever the phase of ``clk_ctl`` against ``rst_n``. A transfer accepted at an
+earlier edge completes with an OKAY response. A read returns values from
+before the reset, and the reset clears the effect of a write. After the reset,
+the first transfer can be accepted at the second ``clk_ctl`` edge at or after
+the seventh ``clk`` edge after ``rst_n`` rises, so an access presented in the
+first ``clk_ctl`` cycle after the reset ends is accepted and completes
+normally. An AXI master must be reset with ``ctl_rst_n``, because a transfer
+in progress at a ``clk_ctl`` reset gets no response.
 
 A ``clk`` reset clears all coherence state. The sockets' caches and their
 link logic must be reset with it. A socket's link logic that leaves reset

@@ -39,7 +39,7 @@ Unit                Copies  Function                                            
 ``egress_port``     8       Staging FIFO, queue control, output register, credits       12,000
 ``ctl_regs``        1       AXI4-Lite slave in the ``clk_ctl`` domain                   1,200
 ``clock_gate``      many    Wrapper of the kit's integrated clock gate                  100
-``reset_sync``      2       Reset synchronizer, one for each clock domain               8
+``reset_sync``      2       Reset synchronizer, one for each clock domain               12
 ==================  ======  ==========================================================  ======
 
 The units sum to about 42,600 cells, and buffering, hold repair and the clock
@@ -268,22 +268,75 @@ insertion delay of the ``clk`` tree.
 ``rst_n`` resets the ``clk`` domain and ``ctl_rst_n`` the ``clk_ctl`` domain,
 each through one ``reset_sync`` in its own domain. The first two flops of the
 synchronizer are cleared asynchronously by the pin and shift in a one after
-it rises. Two further ordinary flops follow, and only their output reaches
-other registers and port gating. All other registers reset synchronously,
-because the kit's scan flops have no asynchronous reset.
+it rises. A chain of ordinary flops follows, four in the ``clk`` domain and
+two in the ``clk_ctl`` domain, and only its output reaches other registers
+and port gating. All other registers reset synchronously, because the kit's
+scan flops have no asynchronous reset.
 
-The two further flops synchronize the assertion as well as the release. An
+The ordinary flops synchronize the assertion as well as the release. An
 asynchronous edge that reached synchronous-reset registers just before a
 clock edge could reset some and not others, while the other domain and the
-AXI master keep sampling them without a synchronizer. With the two flops the
-domain enters reset on the third rising edge after the pin falls and works
-again from the fifth rising edge after it rises.
+AXI master keep sampling them without a synchronizer. The ``clk`` domain
+therefore enters reset on the fifth rising edge of ``clk`` after ``rst_n``
+falls and works normally again from the seventh rising edge after it rises.
+The ``clk_ctl`` domain enters reset on the third rising edge of ``clk_ctl``
+after ``ctl_rst_n`` falls and works normally again from the fifth. The chain
+needs the pin low only long enough to clear its first two flops, because they
+then hold its input high until the second edge after the pin rises, so the
+minimum low time of four cycles in the EMMETT-DIR interface datasheet,
+section 2, is kept with margin.
 
 What each reset alone does in both domains is given in the EMMETT-DIR
 interface datasheet, section 2. A ``clk`` reset clears all coherence state and
 starts the directory clear. The AXI ready outputs are held low while either
 domain is in reset, the ``clk`` domain included because every writable
 register is in it.
+
+The ready outputs are registers on ``clk_ctl``, and a ready output that
+accepts at one ``clk_ctl`` edge was set at the edge before, two ``clk``
+cycles earlier. ``ctl_regs`` therefore does not follow the ``clk`` reset
+itself but a warning from the ``clk`` synchronizer. The warning is a register
+that holds the OR of the first three ordinary flops. It rises after the
+second ``clk`` edge after ``rst_n`` falls, two cycles ahead of the reset, and
+falls with the reset after the sixth edge after ``rst_n`` rises. A ready
+output is set only at a ``clk_ctl`` edge at which the warning is low, so the
+ready outputs at edge n depend on the warning after edge n-3. The warning of
+the ``clk_ctl`` synchronizer has no load, because the ``clk_ctl`` reset
+clears the ready registers directly.
+
+The table below follows one ``clk`` reset for both phases of ``clk_ctl``.
+Edge n is the nth rising edge of ``clk`` after the pin changes. In phase A
+``clk_ctl`` rises at the odd edges, and in phase B at the even edges. The
+warning and reset columns give the values after the edge. The ready columns
+give the ready outputs at the ``clk_ctl`` edges, where "held" means held low
+by the warning and "open" means set when a transfer waits. Edges 1 to 4
+after the rise are the same as the last rows after the fall.
+
+====  ====  =======  =====  ======  ==============  ==============
+Pin   Edge  Warning  Reset  Domain  Ready, phase A  Ready, phase B
+====  ====  =======  =====  ======  ==============  ==============
+Fall  1     low      low    normal  open
+Fall  2     high     low    normal                  open
+Fall  3     high     low    normal  open
+Fall  4     high     high   normal                  open
+Fall  5     high     high   reset   held
+Fall  6     high     high   reset                   held
+Rise  5     high     high   reset   held
+Rise  6     low      low    reset                   held
+Rise  7     low      low    normal  held
+Rise  8     low      low    normal                  held
+Rise  9     low      low    normal  open
+Rise  10    low      low    normal                  open
+====  ====  =======  =====  ======  ==============  ==============
+
+In both phases the ready outputs are held at every ``clk_ctl`` edge from fall
+edge 5, the entry edge, to rise edge 8, so no transfer is accepted while the
+``clk`` domain is in reset. A transfer accepted at fall edge 3 or 4 completes
+with an OKAY response, and the reset clears the effect of a write. The first
+transfer after the reset can be accepted at rise edge 9 in phase A and rise
+edge 10 in phase B. Rise edge 8 in phase B is held although the domain works
+normally from rise edge 7, because the warning falls with the reset and not
+earlier.
 
 5.3 Modes and scan
 ------------------
@@ -317,6 +370,23 @@ utilization of 50% need a core of about 71,500 um2. The planned core is
 298 x 240 um (71,520 um2, aspect 1.24), and the outline is fixed at RTL freeze
 from the cells counted then.
 
+The RTL is frozen. Its synthesized netlist has 49,381 standard cells with an
+area of 7,845 um2, and the macros' LEF outlines cover 26,089 um2. The 33,934
+um2 at a starting utilization of 50% need 67,868 um2. The outline below is
+fixed from that figure, rounded up to whole sites (54 nm) in width and whole
+rows (270 nm) in height at an aspect of 1.24. The die has a margin of 1.08 um
+(four rows) around the core.
+
+=====  ==========  ==========  ==========
+Box    Width um    Height um   Area um2
+=====  ==========  ==========  ==========
+Core   290.142     234.090     67,919.3
+Die    292.302     236.250     69,056.3
+=====  ==========  ==========  ==========
+
+The starting utilization is 49.96% and the core aspect 1.239. Later RTL
+changes keep this outline.
+
 6.2 Placement
 -------------
 
@@ -325,11 +395,11 @@ back, as in the figure (um from the south-west corner of the core).
 
 ::
 
-       0    15  23   43                                        255  275 283  298
-  240  +----+---+----+-----------------------------------------+----+---+----+
+       0    15  23   43                                        247  267 275  290
+  234  +----+---+----+-----------------------------------------+----+---+----+
        |port| Q |win |  ch B4   ch B5   ch B6   ch B7    (N)    |win | Q |port|
        | 0  | u |and |                                         |and | u | 4  |
-  156  |    | e |stag|-----------------------------------------|stag| e |    |
+  150  |    | e |stag|-----------------------------------------|stag| e |    |
        | 1  | u |ing |  central band: ordering unit, read      |ing | u | 5  |
        |    | e |    |  merge, correction, bypass, update,     |    | e |    |
        | 2  | s |    |  multicast, error_log                   |    | s | 6  |
@@ -345,16 +415,17 @@ queue macros 8.36 um wide, and a 20 um strip with the window payloads and the
 egress staging. The queue macros have their pins on one 28 um face, turned
 toward the core (MY on the west, N on the east). They are stacked in port
 order from north to south, the ingress and egress macro of each port within
-its 60 um of edge, and take 224 um of the 240 um height.
+its 58.5 um of edge, and take 224 um of the 234 um height.
 
 The bank macros have all pins on one 84 um face, with the read data at one end
 of it. The north row is placed N and the south row MX, so that the read data
-pins of every bank lie next to the central band. A 12 um channel on the pin
-face of each bank holds its address select, write enable and read gating.
-Four banks with channels take 4 x 45.25 = 181 um of the 211 um between the
-side strips. The gated read buses of a row are ORed toward the middle of the
-row, so 512 read wires reach the central band in place of 2,048. In height,
-the 15 um south strip and two rows of 84 um leave 57 um for the central band.
+pins of every bank lie next to the central band. A channel of at least 12 um
+on the pin face of each bank holds its address select, write enable and read
+gating. The 203.4 um between the side strips give each bank a slot of 50.9 um,
+so its channel is 17.6 um wide. The gated read buses of a row are ORed toward
+the middle of the row, so 512 read wires reach the central band in place of
+2,048. In height, the 15 um south strip and two rows of 84 um leave 51.1 um
+for the central band.
 
 6.3 Routing, power and clock
 ----------------------------

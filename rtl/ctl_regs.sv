@@ -9,7 +9,7 @@ module ctl_regs
 ) (
   input  logic        clk_ctl,
   input  logic        ctl_reset,
-  input  logic        clk_reset,
+  input  logic        clk_reset_warning,
 
   // AXI4-Lite
   input  logic        axi_awvalid,
@@ -65,7 +65,9 @@ module ctl_regs
 
   // Both ready outputs rise for one cycle after AWVALID and WVALID are seen
   // together, so the address and data are always accepted at the same edge.
-  // clk_reset comes from a clk register and is timed as a synchronous path.
+  // clk_reset_warning comes from a clk register and is timed as a
+  // synchronous path. It leads the clk reset by two clk cycles, because a
+  // ready output is decided one clk_ctl cycle before the edge that accepts.
   assign axi_awready  = write_ready;
   assign axi_wready   = write_ready;
   assign write_accept = write_ready && axi_awvalid && axi_wvalid;
@@ -76,7 +78,7 @@ module ctl_regs
       axi_bvalid  <= 1'b0;
       reg_write   <= 1'b0;
     end else begin
-      write_ready <= !write_ready && !axi_bvalid && axi_awvalid && axi_wvalid && !clk_reset;
+      write_ready <= !write_ready && !axi_bvalid && axi_awvalid && axi_wvalid && !clk_reset_warning;
       reg_write   <= write_accept;
       if (write_accept) begin
         axi_bvalid <= 1'b1;
@@ -120,7 +122,7 @@ module ctl_regs
       read_ready <= 1'b0;
       axi_rvalid <= 1'b0;
     end else begin
-      read_ready <= !read_ready && !axi_rvalid && axi_arvalid && !clk_reset;
+      read_ready <= !read_ready && !axi_rvalid && axi_arvalid && !clk_reset_warning;
       if (read_accept) begin
         axi_rvalid <= 1'b1;
       end else if (axi_rready) begin

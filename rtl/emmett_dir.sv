@@ -106,6 +106,7 @@ module emmett_dir
 
   // Resets
   logic                                reset;
+  logic                                reset_warning;
   logic                                ctl_reset;
 
   // Windows and pick
@@ -195,16 +196,22 @@ module emmett_dir
   // Resets
   // ==========================================================================
 
-  reset_sync u_reset_clk (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .reset (reset)
+  // Two more stages in the clk domain let its warning reach the AXI ready
+  // outputs, which are registered on clk_ctl, before the domain enters reset.
+  reset_sync #(.RETIME_STAGES(4)) u_reset_clk (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .reset         (reset),
+    .reset_warning (reset_warning)
   );
 
-  reset_sync u_reset_ctl (
-    .clk   (clk_ctl),
-    .rst_n (ctl_rst_n),
-    .reset (ctl_reset)
+  // The ready outputs are reset with the clk_ctl domain itself, so this
+  // warning has no load.
+  reset_sync #(.RETIME_STAGES(2)) u_reset_ctl (
+    .clk           (clk_ctl),
+    .rst_n         (ctl_rst_n),
+    .reset         (ctl_reset),
+    .reset_warning ()
   );
 
   // ==========================================================================
@@ -733,35 +740,35 @@ module emmett_dir
   // ==========================================================================
 
   ctl_regs #(.WINDOW_DEPTH(WINDOW_DEPTH)) u_ctl (
-    .clk_ctl         (clk_ctl),
-    .ctl_reset       (ctl_reset),
-    .clk_reset       (reset),
-    .axi_awvalid     (axi_awvalid),
-    .axi_awready     (axi_awready),
-    .axi_awaddr      (axi_awaddr),
-    .axi_wvalid      (axi_wvalid),
-    .axi_wready      (axi_wready),
-    .axi_wdata       (axi_wdata),
-    .axi_wstrb       (axi_wstrb),
-    .axi_bvalid      (axi_bvalid),
-    .axi_bready      (axi_bready),
-    .axi_bresp       (axi_bresp),
-    .axi_arvalid     (axi_arvalid),
-    .axi_arready     (axi_arready),
-    .axi_araddr      (axi_araddr),
-    .axi_rvalid      (axi_rvalid),
-    .axi_rready      (axi_rready),
-    .axi_rdata       (axi_rdata),
-    .axi_rresp       (axi_rresp),
-    .status_value    (status_value),
-    .err_flags_value (err_flags_value),
-    .err_count_value (err_count_value),
-    .err_addr_value  (err_addr_value),
-    .inject_value    (inject_value),
-    .reg_write       (reg_write),
-    .reg_write_addr  (reg_write_addr),
-    .reg_write_data  (reg_write_data),
-    .reg_write_strb  (reg_write_strb)
+    .clk_ctl           (clk_ctl),
+    .ctl_reset         (ctl_reset),
+    .clk_reset_warning (reset_warning),
+    .axi_awvalid       (axi_awvalid),
+    .axi_awready       (axi_awready),
+    .axi_awaddr        (axi_awaddr),
+    .axi_wvalid        (axi_wvalid),
+    .axi_wready        (axi_wready),
+    .axi_wdata         (axi_wdata),
+    .axi_wstrb         (axi_wstrb),
+    .axi_bvalid        (axi_bvalid),
+    .axi_bready        (axi_bready),
+    .axi_bresp         (axi_bresp),
+    .axi_arvalid       (axi_arvalid),
+    .axi_arready       (axi_arready),
+    .axi_araddr        (axi_araddr),
+    .axi_rvalid        (axi_rvalid),
+    .axi_rready        (axi_rready),
+    .axi_rdata         (axi_rdata),
+    .axi_rresp         (axi_rresp),
+    .status_value      (status_value),
+    .err_flags_value   (err_flags_value),
+    .err_count_value   (err_count_value),
+    .err_addr_value    (err_addr_value),
+    .inject_value      (inject_value),
+    .reg_write         (reg_write),
+    .reg_write_addr    (reg_write_addr),
+    .reg_write_data    (reg_write_data),
+    .reg_write_strb    (reg_write_strb)
   );
 
 endmodule

@@ -27,11 +27,16 @@ module emmett_dir_tb;
   localparam int LATENCY_LIMIT = 13;
   localparam int RATE_PERCENT  = 90;
   localparam int CLEAR_CYCLES  = 256;
-  localparam int RESET_ENTRY   = 3;
-  localparam int RESET_EXIT    = 5;
   localparam int COUNT_LIMIT   = 255;
   localparam int NEVER         = 1 << 30;
   localparam int SWEEP_ROUNDS  = 96;
+
+  // Entry edge and first normal edge of each reset, counted in rising edges of the domain's clock after its
+  // pin falls or rises
+  localparam int RESET_ENTRY     = 5;
+  localparam int RESET_EXIT      = 7;
+  localparam int CTL_RESET_ENTRY = 3;
+  localparam int CTL_RESET_EXIT  = 5;
 
   // Outputs are judged from this cycle after power-up, since a netlist from a random start may see no
   // falling edge on the reset pins at time zero
@@ -235,6 +240,17 @@ module emmett_dir_tb;
   logic        axi_lost [int];
   int          axi_accept_cycle [int];
 
+  // Offered AXI traffic, kept valid on AW, W and AR in every clk_ctl cycle. Each queue holds the edge of
+  // every handshake on its channel, and write k carries offer_value(k).
+  logic        offering;
+  logic        offer_active;
+  int          offer_address_edge [$];
+  int          offer_data_edge [$];
+  int          offer_read_edge [$];
+  int          offer_write_answers;
+  int          offer_read_answers;
+  int          offered_edges;
+
   // Directed groups
   typedef struct {
     int          port;
@@ -414,7 +430,8 @@ module emmett_dir_tb;
   // Called in the second half of each clk_ctl cycle. Ready and response outputs are those of this cycle,
   // and the valid inputs left here are sampled at the next clk_ctl edge.
   function automatic void axi_step();
-    logic forbidden;
+    logic ctl_window;
+    logic clk_window;
 
     // Master reset with its domain
     if (ctl_edges == axi_reset_edge) begin
@@ -435,17 +452,29 @@ module emmett_dir_tb;
       $display("TRACE cycle %0d ctl edge %0d: ready aw %0d w %0d ar %0d, bvalid %0d rvalid %0d, valid aw %0d w %0d ar %0d",
                cycle, ctl_edges, axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid, axi_awvalid, axi_wvalid, axi_arvalid);
 
-    // Ready outputs while either domain is in reset
-    forbidden = (ctl_edges >= ctl_reset_from_edge && ctl_edges < ctl_reset_until_edge)
-             || (cycle - 1 >= clk_reset_from && cycle <= clk_reset_until);
-    if (forbidden && (axi_awready || axi_wready || axi_arready))
-      error("AXI ready high while the logic behind it is in reset");
-    if (ctl_edges >= ctl_reset_from_edge && ctl_edges < ctl_reset_until_edge && (axi_bvalid || axi_rvalid))
+    // Ready outputs while either domain is in reset. The clk window holds every clk_ctl edge from the entry
+    // edge up to the first normal edge, and the coming edge is edge cycle + 1.
+    ctl_window = ctl_edges >= ctl_reset_from_edge && ctl_edges < ctl_reset_until_edge;
+    clk_window = cycle + 1 >= clk_reset_from && cycle + 1 < clk_reset_until;
+    if (ctl_window && (axi_awready || axi_wready || axi_arready))
+      error("AXI ready high while the clk_ctl domain is in reset");
+    if (clk_window && (axi_awready || axi_wready || axi_arready))
+      error($sformatf("AXI ready high at clk_ctl edge %0d in the clk reset from edge %0d (aw %0d w %0d ar %0d)",
+                      cycle + 1, clk_reset_from, axi_awready, axi_wready, axi_arready));
+    if (ctl_window && (axi_bvalid || axi_rvalid))
       error("AXI response valid while the clk_ctl domain is in reset");
     if (first_ready_cycle < 0 && (axi_awready || axi_wready || axi_arready))
       first_ready_cycle = cycle;
 
     // Handshakes made at the last edge
+    if (offer_active) begin
+      if (aw_fire)
+        offer_address_edge.push_back(cycle - 1);
+      if (w_fire)
+        offer_data_edge.push_back(cycle - 1);
+      if (ar_fire)
+        offer_read_edge.push_back(cycle - 1);
+    end
     if (aw_fire) begin
       axi_awvalid = 1'b0;
       aw_done = 1'b1;
@@ -463,7 +492,9 @@ module emmett_dir_tb;
     ar_fire = 1'b0;
 
     // Responses, taken at the next edge since bready and rready stay high
-    if (axi_bvalid && cycle >= JUDGED_FROM) begin
+    if (axi_bvalid && cycle >= JUDGED_FROM && offer_active)
+      offer_write_answer();
+    else if (axi_bvalid && cycle >= JUDGED_FROM) begin
       if (!(axi_active && axi_current.write && aw_done && w_done))
         error("AXI write response without a write in progress");
       else begin
@@ -473,7 +504,9 @@ module emmett_dir_tb;
         axi_finished++;
       end
     end
-    if (axi_rvalid && cycle >= JUDGED_FROM) begin
+    if (axi_rvalid && cycle >= JUDGED_FROM && offer_active)
+      offer_read_answer();
+    else if (axi_rvalid && cycle >= JUDGED_FROM) begin
       if (!(axi_active && !axi_current.write && ar_done))
         error("AXI read data without a read in progress");
       else begin
@@ -485,8 +518,29 @@ module emmett_dir_tb;
       end
     end
 
+    // Offered traffic, valid again at once after each handshake. A write whose address or data is still
+    // missing when the offer stops is completed.
+    if (offer_active) begin
+      if (!axi_awvalid && (offering || offer_address_edge.size() < offer_data_edge.size())) begin
+        axi_awvalid = 1'b1;
+        axi_awaddr = REG_INJECT;
+      end
+      if (!axi_wvalid && (offering || offer_data_edge.size() < offer_address_edge.size())) begin
+        axi_wvalid = 1'b1;
+        axi_wdata = offer_value(offer_data_edge.size());
+        axi_wstrb = 4'hF;
+      end
+      if (!axi_arvalid && offering) begin
+        axi_arvalid = 1'b1;
+        axi_araddr = REG_INJECT;
+      end
+      if (!offering && !axi_awvalid && !axi_wvalid && !axi_arvalid
+          && offer_write_answers == offer_data_edge.size() && offer_read_answers == offer_read_edge.size())
+        offer_active = 1'b0;
+    end
+
     // Next transfer, valid at once whatever ready shows
-    if (!axi_active && axi_queue.size() > 0) begin
+    if (!axi_active && !offer_active && axi_queue.size() > 0) begin
       axi_current = axi_queue.pop_front();
       axi_active = 1'b1;
       aw_done = 1'b0;
@@ -509,8 +563,77 @@ module emmett_dir_tb;
     aw_fire = axi_awvalid && axi_awready;
     w_fire = axi_wvalid && axi_wready;
     ar_fire = axi_arvalid && axi_arready;
-    if ((aw_fire || ar_fire) && !axi_accept_cycle.exists(axi_finished))
+    if ((aw_fire || ar_fire) && !axi_accept_cycle.exists(axi_finished) && !offer_active)
       axi_accept_cycle[axi_finished] = cycle + 1;
+
+    // No transfer at an edge in the clk reset
+    if (clk_window) begin
+      if (aw_fire)
+        error($sformatf("AXI write address accepted at clk_ctl edge %0d in the clk reset", cycle + 1));
+      if (w_fire)
+        error($sformatf("AXI write data accepted at clk_ctl edge %0d in the clk reset", cycle + 1));
+      if (ar_fire)
+        error($sformatf("AXI read address accepted at clk_ctl edge %0d in the clk reset", cycle + 1));
+      if (offer_active && axi_awvalid && axi_wvalid && axi_arvalid)
+        offered_edges++;
+    end
+  endfunction
+
+  // ==========================================================================
+  // Offered AXI traffic
+  // ==========================================================================
+
+  // INJECT contents of offered write k, never armed and never 0
+  function automatic logic [31:0] offer_value(int k);
+    return 32'((k % 4095 + 1) << 6);
+  endfunction
+
+  // Edge at which write k was taken, the later of its address and its data
+  function automatic int offer_write_edge(int k);
+    return offer_address_edge[k] > offer_data_edge[k] ? offer_address_edge[k] : offer_data_edge[k];
+  endfunction
+
+  // First handshake at or after an edge, or -1
+  function automatic int first_edge_from(int edges[$], int from);
+    foreach (edges[k])
+      if (edges[k] >= from)
+        return edges[k];
+    return -1;
+  endfunction
+
+  function automatic void offer_write_answer();
+    if (offer_write_answers >= offer_address_edge.size() || offer_write_answers >= offer_data_edge.size()) begin
+      error("AXI write response without an offered write in progress");
+      return;
+    end
+    if (axi_bresp != 2'b00)
+      error($sformatf("offered AXI write %0d answered %0d", offer_write_answers, axi_bresp));
+    offer_write_answers++;
+  endfunction
+
+  // A read taken after the clk reset sees 0 or a write taken after it, since the reset clears every write
+  // taken before its entry edge. A read taken before the entry edge may see either side of the reset, and
+  // one taken inside it has already failed.
+  function automatic void offer_read_answer();
+    int   edge_taken;
+    logic known;
+    if (offer_read_answers >= offer_read_edge.size()) begin
+      error("AXI read data without an offered read in progress");
+      return;
+    end
+    edge_taken = offer_read_edge[offer_read_answers];
+    offer_read_answers++;
+    if (axi_rresp != 2'b00)
+      error($sformatf("offered AXI read taken at edge %0d answered %0d", edge_taken, axi_rresp));
+    if (edge_taken >= clk_reset_from && edge_taken < clk_reset_until)
+      return;
+    known = (axi_rdata & 32'h7FFFF) == 32'h0;
+    for (int k = 0; k < offer_address_edge.size() && k < offer_data_edge.size(); k++)
+      if ((axi_rdata & 32'h7FFFF) == offer_value(k) && (edge_taken < clk_reset_from || offer_write_edge(k) >= clk_reset_until))
+        known = 1'b1;
+    if (!known)
+      error($sformatf("INJECT read at clk_ctl edge %0d gives %08h, written by no transfer taken after the clk reset of edges %0d to %0d",
+                      edge_taken, axi_rdata, clk_reset_from, clk_reset_until));
   endfunction
 
   // Queues a transfer and returns its number
@@ -801,14 +924,15 @@ module emmett_dir_tb;
   // Resets
   // ==========================================================================
 
-  // The clk domain and the link partners are in reset from RESET_ENTRY cycles after the pin falls
+  // The clk domain and the link partners are in reset from RESET_ENTRY cycles after the pin falls. Edge n is
+  // the rising clk edge whose outputs are sampled in cycle n.
   task automatic clk_reset_assert();
     int fall;
     fall = cycle;
     rst_n = 1'b0;
     quiet_from = fall + RESET_ENTRY;
     credit_allowed_from = NEVER;
-    clk_reset_from = fall + RESET_ENTRY + 2;
+    clk_reset_from = fall + RESET_ENTRY;
     clk_reset_until = NEVER;
     for (int p = 0; p < PORTS; p++) begin
       quiet[p] = 1'b1;
@@ -821,7 +945,7 @@ module emmett_dir_tb;
     int rise;
     rise = cycle;
     rst_n = 1'b1;
-    clk_reset_until = rise + RESET_EXIT - 1;
+    clk_reset_until = rise + RESET_EXIT;
     credit_allowed_from = rise + RESET_EXIT + CLEAR_CYCLES;
     first_ready_cycle = -1;
     for (int p = 0; p < PORTS; p++)
@@ -830,14 +954,14 @@ module emmett_dir_tb;
 
   task automatic ctl_reset_assert();
     ctl_rst_n = 1'b0;
-    ctl_reset_from_edge = ctl_edges + RESET_ENTRY;
+    ctl_reset_from_edge = ctl_edges + CTL_RESET_ENTRY;
     ctl_reset_until_edge = NEVER;
-    axi_reset_edge = ctl_edges + RESET_ENTRY;
+    axi_reset_edge = ctl_edges + CTL_RESET_ENTRY;
   endtask
 
   task automatic ctl_reset_release();
     ctl_rst_n = 1'b1;
-    ctl_reset_until_edge = ctl_edges + RESET_EXIT;
+    ctl_reset_until_edge = ctl_edges + CTL_RESET_EXIT;
     first_ready_cycle = -1;
   endtask
 
@@ -889,7 +1013,7 @@ module emmett_dir_tb;
     clk_reset_release();
     rise = cycle;
     axi_wait(number);
-    if (first_ready_cycle < 0 || first_ready_cycle > rise + 2 * RESET_EXIT + 6)
+    if (first_ready_cycle < 0 || first_ready_cycle > rise + 2 * CTL_RESET_EXIT + 6)
       error($sformatf("AXI ready rose %0d cycles after both resets", first_ready_cycle - rise));
     if ((axi_data(number) & 32'h7) != 32'h1)
       error($sformatf("STATUS reads %08h while clearing", axi_data(number)));
@@ -1707,6 +1831,86 @@ module emmett_dir_tb;
   // Test: resets
   // ==========================================================================
 
+  // clk reset in traffic while AW, W and AR are offered in every clk_ctl cycle. The entry edge and the first
+  // normal edge each fall on a clk_ctl edge or between two.
+  task automatic offered_reset(logic entry_on_edge, logic exit_on_edge);
+    int rise;
+    int window_edges;
+    int last_write;
+    int first_address;
+    int first_data;
+    int first_read;
+    axi_write(REG_INJECT, 32'h0);
+    offering = 1'b1;
+    offer_active = 1'b1;
+    start_background(40, PROFILE_WORKLOAD);
+    step(60);
+
+    // Entry on the chosen phase
+    while (((cycle + RESET_ENTRY) % 2 == 0) != entry_on_edge)
+      step(1);
+    offered_edges = 0;
+    clk_reset_assert();
+    stop_background();
+    step(RESET_ENTRY);
+    check_epoch(1'b0, -1, 1'b0);
+    new_epoch();
+    step(4);
+
+    // Release on the chosen phase
+    while (((cycle + RESET_EXIT) % 2 == 0) != exit_on_edge)
+      step(1);
+    clk_reset_release();
+    rise = cycle;
+
+    // Offer until every channel is taken after the reset
+    first_address = -1;
+    first_data = -1;
+    first_read = -1;
+    while ((first_address < 0 || first_data < 0 || first_read < 0) && cycle < clk_reset_until + 40) begin
+      step(1);
+      first_address = first_edge_from(offer_address_edge, clk_reset_until);
+      first_data = first_edge_from(offer_data_edge, clk_reset_until);
+      first_read = first_edge_from(offer_read_edge, clk_reset_until);
+    end
+    offering = 1'b0;
+    while (offer_active && cycle < clk_reset_until + 200)
+      step(1);
+    if (offer_active)
+      error($sformatf("offered AXI traffic left %0d writes and %0d reads unanswered after the clk reset",
+                      offer_data_edge.size() - offer_write_answers, offer_read_edge.size() - offer_read_answers));
+
+    // Offered at every clk_ctl edge of the window
+    window_edges = 0;
+    for (int e = clk_reset_from; e < clk_reset_until; e++)
+      if (e % 2 == 0)
+        window_edges++;
+    if (offered_edges != window_edges)
+      error($sformatf("AXI traffic offered at %0d of the %0d clk_ctl edges in the clk reset", offered_edges, window_edges));
+    $display("NOTE cycle %0d: clk reset from edge %0d to %0d, entry %s and exit %s a clk_ctl edge, %0d edges offered, first taken after it at %0d %0d %0d",
+             cycle, clk_reset_from, clk_reset_until, entry_on_edge ? "on" : "off", exit_on_edge ? "on" : "off",
+             offered_edges, first_address, first_data, first_read);
+
+    // Accesses presented in the first cycle after the reset, taken within eight cycles
+    if (first_address < 0 || first_address > clk_reset_until + 8)
+      error($sformatf("AXI write address offered through the clk reset taken at edge %0d, first normal edge %0d", first_address, clk_reset_until));
+    if (first_data < 0 || first_data > clk_reset_until + 8)
+      error($sformatf("AXI write data offered through the clk reset taken at edge %0d, first normal edge %0d", first_data, clk_reset_until));
+    if (first_read < 0 || first_read > clk_reset_until + 8)
+      error($sformatf("AXI read offered through the clk reset taken at edge %0d, first normal edge %0d", first_read, clk_reset_until));
+
+    // Last write, taken after the reset
+    wait_credits(rise);
+    last_write = offer_data_edge.size() - 1;
+    expect_register(REG_INJECT, offer_value(last_write), 32'h7FFFF, "INJECT after offered writes across a clk reset");
+    axi_write(REG_INJECT, 32'h0);
+    start_background(30, PROFILE_WORKLOAD);
+    step(200);
+    stop_background();
+    drain();
+    check_epoch(1'b1, -1, 1'b1);
+  endtask
+
   task automatic test_resets();
     logic [31:0] count_before;
     logic [39:0] owned [4];
@@ -1733,7 +1937,7 @@ module emmett_dir_tb;
     ctl_reset_release();
     rise = cycle;
     axi_wait(number);
-    if (first_ready_cycle < 0 || first_ready_cycle > rise + 2 * RESET_EXIT + 6)
+    if (first_ready_cycle < 0 || first_ready_cycle > rise + 2 * CTL_RESET_EXIT + 6)
       error($sformatf("AXI ready rose %0d cycles after ctl_rst_n", first_ready_cycle - rise));
     if ((axi_data(number) ^ count_before) & 32'hFFFFFF)
       error($sformatf("ERR_COUNT %08h after a clk_ctl reset alone, %08h before", axi_data(number), count_before));
@@ -1817,6 +2021,11 @@ module emmett_dir_tb;
     stop_background();
     drain();
     check_epoch(1'b1, -1, 1'b1);
+
+    // clk resets under offered AXI traffic, entry and exit on both clk_ctl phases
+    set_links(64, 100);
+    for (int phase = 0; phase < 4; phase++)
+      offered_reset(phase % 2 == 1, phase / 2 == 1);
   endtask
 
   // ==========================================================================
@@ -2097,6 +2306,11 @@ module emmett_dir_tb;
     ar_fire = 1'b0;
     axi_issued = 0;
     axi_finished = 0;
+    offering = 1'b0;
+    offer_active = 1'b0;
+    offer_write_answers = 0;
+    offer_read_answers = 0;
+    offered_edges = 0;
     for (int p = 0; p < PORTS; p++) begin
       link_up[p] = 1'b0;
       link_down_at[p] = -1;

@@ -6,11 +6,13 @@
 
 module fourstate_tb;
 
-  localparam int SOCKETS        = 8;
-  localparam int RESET_CYCLES   = 16;
-  localparam int CLEAR_LIMIT    = 300;
-  localparam int EGRESS_CREDITS = 8;
-  localparam int TRAFFIC_CYCLES = 60;
+  localparam int SOCKETS         = 8;
+  localparam int RESET_CYCLES    = 16;
+  localparam int RESET_ENTRY     = 5;
+  localparam int CTL_RESET_ENTRY = 3;
+  localparam int CLEAR_LIMIT     = 300;
+  localparam int EGRESS_CREDITS  = 8;
+  localparam int TRAFFIC_CYCLES  = 60;
 
   // Clocks, rising together every 2 ns
   logic clk     = 1'b0;
@@ -182,9 +184,12 @@ module fourstate_tb;
     end
   endtask
 
-  // Resets take effect on the third rising edge of each clock
+  // clk enters reset on its fifth rising edge, clk_ctl on its third
   initial begin
-    repeat (3) @(posedge clk_ctl);
+    fork
+      repeat (RESET_ENTRY) @(posedge clk);
+      repeat (CTL_RESET_ENTRY) @(posedge clk_ctl);
+    join
     checking = 1'b1;
   end
 

@@ -35,9 +35,6 @@ tree is open. The picture above is the placed block of run r02.
 
 Open items beyond the sign-off checks listed in `signoff/pending`:
 
-- The AXI ready outputs follow a `clk` reset one `clk_ctl` cycle late, so one
-  transfer can be accepted at the first edge of that reset, with no effect
-  (interface datasheet, section 2).
 - There is no `make signoff` target yet, which is to rebuild every result
   and run the full `signoff run`.
 - The bench's pair sweep of the pick order covers 1,179 of the 2,744 pairs
