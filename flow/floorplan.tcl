@@ -34,16 +34,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Core at the starting utilization, on the site grid
-set site_width  0.054
-set row_height  0.270
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set core_width  [expr {ceil(sqrt($core_area * $aspect) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
-set shape       [expr {$core_width / $core_height}]
+# The outline is fixed, so the starting utilization follows the netlist
+set core_area [expr {$core_width * $core_height}]
+set start     [expr {($cell_area + $macro_area) / $core_area}]
+set shape     [expr {$core_width / $core_height}]
 
-puts [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, aspect %.3f" \
-  $cell_area $macro_area $core_width $core_height $shape]
+puts [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.3f x %.3f um, aspect %.3f, utilization %.1f%%" \
+  $cell_area $macro_area $core_width $core_height $shape [expr {100 * $start}]]
 if {$shape < [lindex $aspect_range 0] || $shape > [lindex $aspect_range 1]} {
   error "core aspect $shape lies outside $aspect_range"
 }

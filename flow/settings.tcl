@@ -51,11 +51,14 @@ set dont_use  {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Cells and macros over the core at the floorplan, and the core's shape
-set utilization   0.50
-set aspect        1.24
-set aspect_range  {1.00 1.25}
+# Outline, fixed at RTL freeze. The core holds the synthesized cells and
+# the macros of the frozen RTL (33,934 um2) at 50% utilization, with an
+# aspect of 1.24, on the site and row grid.
+set core_width    290.142
+set core_height   234.090
 set core_margin   1.08
+set utilization   0.50
+set aspect_range  {1.00 1.25}
 
 # Strips and channels, in um
 set port_strip     15.0
