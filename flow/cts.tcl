@@ -189,7 +189,7 @@ dict for {macro pins} $macros {
   if {$distance > $short_hop} {
     set relay  [place_cell $relay_buffer ${name}_relay [$parent getLocation]]
     [$relay findITerm A] connect $source
-    set source [clock_net ${name}_relay]
+    set source [clock_net ${name}_relayed]
     [$relay findITerm Y] connect $source
   }
   set drive [place_cell $pin_buffer ${name}_buffer [list $pin_x $pin_y]]
