@@ -240,6 +240,19 @@ module emmett_dir_tb;
   logic        axi_lost [int];
   int          axi_accept_cycle [int];
 
+  // Response back-pressure. BREADY and RREADY fall for stretches of one to five clk_ctl edges, and a
+  // response shown at an edge without its ready must be shown again, unchanged, at the next.
+  logic        response_stalls;
+  int          bready_low_left;
+  int          rready_low_left;
+  logic        b_held;
+  logic [1:0]  b_held_resp;
+  logic        r_held;
+  logic [1:0]  r_held_resp;
+  logic [31:0] r_held_data;
+  int          b_held_edges;
+  int          r_held_edges;
+
   // Offered AXI traffic, kept valid on AW, W and AR in every clk_ctl cycle. Each queue holds the edge of
   // every handshake on its channel, and write k carries offer_value(k).
   logic        offering;
@@ -446,11 +459,16 @@ module emmett_dir_tb;
       aw_fire = 1'b0;
       w_fire = 1'b0;
       ar_fire = 1'b0;
+      bready_low_left = 0;
+      rready_low_left = 0;
+      b_held = 1'b0;
+      r_held = 1'b0;
     end
 
     if (trace)
-      $display("TRACE cycle %0d ctl edge %0d: ready aw %0d w %0d ar %0d, bvalid %0d rvalid %0d, valid aw %0d w %0d ar %0d",
-               cycle, ctl_edges, axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid, axi_awvalid, axi_wvalid, axi_arvalid);
+      $display("TRACE cycle %0d ctl edge %0d: ready aw %0d w %0d ar %0d, bvalid %0d rvalid %0d, valid aw %0d w %0d ar %0d, bready %0d rready %0d",
+               cycle, ctl_edges, axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid, axi_awvalid, axi_wvalid, axi_arvalid,
+               axi_bready, axi_rready);
 
     // Ready outputs while either domain is in reset. The clk window holds every clk_ctl edge from the entry
     // edge up to the first normal edge, and the coming edge is edge cycle + 1.
@@ -491,10 +509,38 @@ module emmett_dir_tb;
     w_fire = 1'b0;
     ar_fire = 1'b0;
 
-    // Responses, taken at the next edge since bready and rready stay high
-    if (axi_bvalid && cycle >= JUDGED_FROM && offer_active)
+    // Responses left waiting at the last edge
+    if (b_held) begin
+      if (!axi_bvalid)
+        error("BVALID fell before BREADY was high");
+      else if (axi_bresp != b_held_resp)
+        error($sformatf("BRESP changed from %0d to %0d before BREADY was high", b_held_resp, axi_bresp));
+    end
+    if (r_held) begin
+      if (!axi_rvalid)
+        error("RVALID fell before RREADY was high");
+      else if (axi_rresp != r_held_resp || axi_rdata != r_held_data)
+        error($sformatf("RDATA %08h RRESP %0d changed to %08h %0d before RREADY was high", r_held_data, r_held_resp,
+                        axi_rdata, axi_rresp));
+    end
+
+    // Ready for the coming edge
+    axi_bready = ready_for_edge(bready_low_left, axi_bready, axi_bvalid);
+    axi_rready = ready_for_edge(rready_low_left, axi_rready, axi_rvalid);
+    b_held = axi_bvalid && !axi_bready && cycle >= JUDGED_FROM;
+    b_held_resp = axi_bresp;
+    r_held = axi_rvalid && !axi_rready && cycle >= JUDGED_FROM;
+    r_held_resp = axi_rresp;
+    r_held_data = axi_rdata;
+    if (b_held)
+      b_held_edges++;
+    if (r_held)
+      r_held_edges++;
+
+    // Responses taken at the coming edge
+    if (axi_bvalid && axi_bready && cycle >= JUDGED_FROM && offer_active)
       offer_write_answer();
-    else if (axi_bvalid && cycle >= JUDGED_FROM) begin
+    else if (axi_bvalid && axi_bready && cycle >= JUDGED_FROM) begin
       if (!(axi_active && axi_current.write && aw_done && w_done))
         error("AXI write response without a write in progress");
       else begin
@@ -504,9 +550,9 @@ module emmett_dir_tb;
         axi_finished++;
       end
     end
-    if (axi_rvalid && cycle >= JUDGED_FROM && offer_active)
+    if (axi_rvalid && axi_rready && cycle >= JUDGED_FROM && offer_active)
       offer_read_answer();
-    else if (axi_rvalid && cycle >= JUDGED_FROM) begin
+    else if (axi_rvalid && axi_rready && cycle >= JUDGED_FROM) begin
       if (!(axi_active && !axi_current.write && ar_done))
         error("AXI read data without a read in progress");
       else begin
@@ -577,6 +623,18 @@ module emmett_dir_tb;
       if (offer_active && axi_awvalid && axi_wvalid && axi_arvalid)
         offered_edges++;
     end
+  endfunction
+
+  // A stretch of low ready starts only after a high edge, so no ready stays low for more than five edges
+  // in a row. It starts more often when a new response is shown.
+  function automatic logic ready_for_edge(inout int low_left, input logic ready, input logic valid);
+    if (response_stalls && low_left == 0 && ready && chance(valid ? 50 : 10))
+      low_left = 1 + below(5);
+    if (low_left > 0) begin
+      low_left--;
+      return 1'b0;
+    end
+    return 1'b1;
   endfunction
 
   // ==========================================================================
@@ -1788,6 +1846,7 @@ module emmett_dir_tb;
 
   task automatic test_errors();
     int hits [$];
+    response_stalls = 1'b1;
     set_links(64, 100);
     bring_up();
     registers_basic();
@@ -1825,6 +1884,10 @@ module emmett_dir_tb;
       endcase
       errors_uncorrectable(miss, hits, 20 + round, round < 6, round == 4 ? 3 : -1, round % 2 == 1);
     end
+
+    $display("NOTE cycle %0d: write responses held for %0d clk_ctl edges, read data for %0d", cycle, b_held_edges, r_held_edges);
+    if (b_held_edges == 0 || r_held_edges == 0)
+      error("no AXI response was held by a low BREADY or RREADY");
   endtask
 
   // ==========================================================================
@@ -2306,6 +2369,16 @@ module emmett_dir_tb;
     ar_fire = 1'b0;
     axi_issued = 0;
     axi_finished = 0;
+    response_stalls = 1'b0;
+    bready_low_left = 0;
+    rready_low_left = 0;
+    b_held = 1'b0;
+    b_held_resp = '0;
+    r_held = 1'b0;
+    r_held_resp = '0;
+    r_held_data = '0;
+    b_held_edges = 0;
+    r_held_edges = 0;
     offering = 1'b0;
     offer_active = 1'b0;
     offer_write_answers = 0;
@@ -2356,6 +2429,8 @@ module emmett_dir_tb;
     endcase
 
     step(10);
+    if (axi_active || axi_queue.size() > 0)
+      error($sformatf("%0d AXI transfers left without a response", axi_queue.size() + int'(axi_active)));
     errors += scoreboard.errors;
     $display("NOTE test %s ended at cycle %0d with %0d errors", test_name, cycle, errors);
     if (errors == 0)
