@@ -25,19 +25,6 @@ set report $build/final
 file mkdir $report
 
 # ----------------------------------------------------------------------------
-# Net names
-# ----------------------------------------------------------------------------
-
-# The clock tree stage named each macro clock relay's output net after the
-# relay itself. Verilog keeps nets and instances in one name space, so such
-# a net is renamed before any netlist is written.
-foreach net [$block getNets] {
-  if {[$block findInst [$net getName]] ne "NULL"} {
-    $net rename [$net getName]_net
-  }
-}
-
-# ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
 
