@@ -181,8 +181,11 @@ signoff:
 	exit $$status
 
 # The command's report stays in build/signoff/emmett_dir, which every run
-# empties, so its output is kept beside that folder
+# empties, so its output is kept beside that folder. SIGNOFF_ARGS=--record
+# renews runs/signoff.csv after a change that moves the main figures.
+SIGNOFF_ARGS ?=
+
 signoff-command:
 	mkdir -p $(dir $(SIGNOFF_LOG))
 	rm -f $(SIGNOFF_LOG)
-	signoff run signoff/emmett_dir.toml 2>&1 | tee $(SIGNOFF_LOG)
+	signoff run signoff/emmett_dir.toml $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_LOG)
