@@ -166,6 +166,7 @@ module emmett_dir_tb;
   int          cycle;
   int          cycle_limit;
   int          ctl_edges;
+  event        clk_fall;
   event        tick;
   logic [63:0] random_state;
   string       test_name;
@@ -308,7 +309,9 @@ module emmett_dir_tb;
   // Clocks
   // ==========================================================================
 
-  // clk_ctl toggles in the same step as every rising clk edge, so both clocks rise together every other cycle
+  // clk_ctl toggles in the same step as every rising clk edge, so both clocks rise together every other cycle.
+  // The agents wait for clk_fall rather than negedge clk, because setting clk at time zero is itself a
+  // falling edge when the simulator starts it at one, and that step would shift every cycle number by one.
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.0;
@@ -319,6 +322,8 @@ module emmett_dir_tb;
       clk = ~clk;
       if (clk)
         clk_ctl = ~clk_ctl;
+      else
+        -> clk_fall;
     end
   end
 
@@ -326,13 +331,17 @@ module emmett_dir_tb;
   // Per-cycle agents: sample outputs and drive inputs at the falling clk edge
   // ==========================================================================
 
-  always @(negedge clk) begin
+  always @(clk_fall) begin
     cycle = cycle + 1;
     if (cycle > cycle_limit) begin
       $display("ERROR cycle %0d: watchdog, test %s did not finish", cycle, test_name);
       $display("BENCH FAIL watchdog");
       $finish;
     end
+
+    // clk_ctl edges on even cycles, which the reset windows count on
+    if (clk_ctl != (cycle % 2 == 0))
+      error($sformatf("clk_ctl is %0b after clk edge %0d", clk_ctl, cycle));
     if (clk_ctl)
       ctl_edges = ctl_edges + 1;
     for (int p = 0; p < PORTS; p++)
