@@ -71,6 +71,31 @@ proc replace_scan_flops {} {
 # to east, as their scan pins do. A chain runs north up the west half of
 # its stripe and back south down the east half, so that both of its ends
 # lie at the south edge.
+#
+# The clock tree balances gated branches against the free tree only
+# coarsely (up to 60 ps apart at the fast corner), and a link from one
+# branch to another then fails hold, so the first tree needed 12,110 hold
+# buffers on SI pins. Within each half, the flops behind one clock gate
+# are therefore stitched one after another, from the first of them met on
+# the way.
+proc group_by_clock {flops} {
+  set groups [dict create]
+  foreach flop $flops {
+    dict lappend groups [lindex $flop 3] $flop
+  }
+  set order {}
+  set done  [dict create]
+  foreach flop $flops {
+    set clock [lindex $flop 3]
+    if {$clock eq "free"} {
+      lappend order $flop
+    } elseif {![dict exists $done $clock]} {
+      dict set done $clock 1
+      lappend order {*}[dict get $groups $clock]
+    }
+  }
+  return $order
+}
 proc stitch_scan_chains {listing} {
   global scan_chains scan_ctl_chains scan_chain_limit
   set block [ord::get_db_block]
@@ -87,8 +112,12 @@ proc stitch_scan_chains {listing} {
     if {[llength $clocks] != 1 || ![dict exists $domains $clocks]} {
       error "scan flop [$inst getName] is clocked by '$clocks', not by one of [dict keys $domains]"
     }
+    # Flops on the root clock net are free, the others are named by the
+    # net of their clock gate
+    set clock_net [[$inst findITerm CLK] getNet]
+    set branch    [expr {[llength [$clock_net getBTerms]] ? "free" : [$clock_net getName]}]
     lassign [$inst getLocation] x y
-    dict lappend domains $clocks [list $x $y $inst]
+    dict lappend domains $clocks [list $x $y $inst $branch]
   }
 
   set first [dict create clk 0 clk_ctl [expr {$scan_chains - $scan_ctl_chains}]]
@@ -111,8 +140,8 @@ proc stitch_scan_chains {listing} {
       set to     [expr {($chain + 1) * [llength $flops] / $chains - 1}]
       set stripe [lrange $flops $from $to]
       set half   [expr {[llength $stripe] / 2}]
-      set west   [lsort -integer -index 1 [lrange $stripe 0 [expr {$half - 1}]]]
-      set east   [lsort -integer -decreasing -index 1 [lrange $stripe $half end]]
+      set west   [group_by_clock [lsort -integer -index 1 [lrange $stripe 0 [expr {$half - 1}]]]]
+      set east   [group_by_clock [lsort -integer -decreasing -index 1 [lrange $stripe $half end]]]
       set index  [expr {[dict get $first $clock] + $chain}]
 
       set order {}
