@@ -123,6 +123,10 @@ SPEF       Parasitics extracted from the routed block
 SDC        Constraints for the functional and scan shift modes
 =========  ===================================================================
 
+Each Liberty view is written in a session with its corner alone and from the
+functional constraints without their driving cells, so the chip's own
+drivers of the clock and data pins are counted once, at the top.
+
 8. Macro models
 ===============
 

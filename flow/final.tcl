@@ -82,8 +82,9 @@ puts [exec klayout -zz -rd design_name=$design -rd in_def=$report/final.def \
   -rd out_file=$report/final.gds -rd tech_file=$report/klayout.lyt \
   -r $::env(FLOW_HOME)/util/def2stream.py 2>@1]
 
-# Layout picture, 800 pixels wide, with the routing layers M3 to M7. The
-# SRAMs have no layout, so their outlines are drawn from the database.
+# Layout picture, 800 pixels wide, with the routing layers M3 (green), M4
+# (blue), M5 (red), M6 (orange) and M7 (purple). The SRAMs have no layout,
+# so their outlines are drawn from the database, over the wires.
 set die    [$block getDieArea]
 set height [expr {round(800.0 * [$die dy] / [$die dx])}]
 set boxes  {}
@@ -97,7 +98,7 @@ set picture {
 import sys
 import klayout.db as db
 import klayout.lay as lay
-gds, properties, png, height, boxes = sys.argv[1:]
+gds, png, height, boxes = sys.argv[1:]
 
 layout = db.Layout()
 layout.read(gds)
@@ -115,27 +116,27 @@ for key, value in [("cell-box-visible", "false"), ("text-visible", "false"),
                    ("grid-visible", "false"), ("background-color", "#ffffff")]:
     view.set_config(key, value)
 view.show_layout(layout, False)
-view.load_layer_props(properties)
-routing = {30, 40, 50, 60, 70}
-layers = view.begin_layers()
-while not layers.at_end():
-    shown = layers.current().dup()
-    shown.visible = shown.source_layer in routing and shown.source_datatype == 0
-    view.set_layer_properties(layers, shown)
-    layers.next()
+view.clear_layers()
+colours = [(30, 0x2e8b57), (40, 0x1f5fbf), (50, 0xc03030), (60, 0xe08a00), (70, 0x7a3fb0)]
+for number, colour in colours:
+    node = lay.LayerPropertiesNode()
+    node.source = f"{number}/0@1"
+    node.fill_color = colour
+    node.frame_color = colour
+    node.dither_pattern = 1
+    view.insert_layer(view.end_layers(), node)
 macro = lay.LayerPropertiesNode()
 macro.source = "999/0@1"
 macro.frame_color = 0x000000
-macro.fill_color = 0xd0d0d0
+macro.fill_color = 0x909090
 macro.dither_pattern = 0
 macro.width = 2
-view.insert_layer(view.begin_layers(), macro)
+view.insert_layer(view.end_layers(), macro)
 view.max_hier()
 view.zoom_fit()
 view.save_image(png, 800, int(height))
 }
-exec $::env(PYTHON_EXE) -c $picture $report/final.gds $platform/KLayout/asap7.lyp \
-  $report/layout.png $height [join $boxes ";"]
+exec $::env(PYTHON_EXE) -c $picture $report/final.gds $report/layout.png $height [join $boxes ";"]
 
 # ----------------------------------------------------------------------------
 # Extraction

@@ -9,8 +9,13 @@ Run table
 Each row is one run of the flow from committed files. The stage is the last
 one reached. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 10%
 on the SRAM macros and 30 ps of setup uncertainty, and rests on the SRAMs'
-typical-only timing views, so it is an estimate. Hold is the worst hold slack, against ideal clocks before the clock tree. Area is the standard-cell and macro area over the
-core.
+typical-only timing views, so it is an estimate. Hold is the worst hold
+slack, against ideal clocks before the clock tree and at FF after it. DRC is
+the count of the sign-off deck and the router together. Area is the
+standard-cell and macro area over the core. From r06 on, the figures come
+from the sign-off report with extracted parasitics, and ``runs/signoff.csv``
+holds the main figures of the last run with ``--record``, as the command
+wrote them.
 
 =====  =========  ==============  ========  ========  =========  ==========  =====  ==========  =========================
 Run    Commit     Stage           WNS ps    TNS ps    Hold ps    Overflow    DRC    Area um2    Record
@@ -19,4 +24,6 @@ r01    a9216e9    synthesis       n/a       n/a       n/a        n/a         n/a
 r02    a65860f    placement       +35.3     0         -7.1       n/a         n/a    35,833      r02_first_placement.rst
 r03    621d957    clock tree      +10.4     0         -4.4       n/a         n/a    37,548      r03_clock_tree.rst
 r04    b27b9f5    global route    n/a       0         n/a        0           n/a    n/a         r04_first_route.rst
+r05    7e58d60    detailed route  n/a       0         n/a        0           n/a    n/a         r05_detailed_route.rst
+r06    5948101    sign-off        -112.0    -17,000   -10.2      0           0      37,318      r06_first_gds.rst
 =====  =========  ==============  ========  ========  =========  ==========  =====  ==========  =========================

@@ -57,3 +57,36 @@ scheme = "other"
 from   = ["rst_n", "ctl_rst_n"]
 modes  = ["shift"]
 reason = "scan shift holds no functional state, and the synchronizer flops are on no chain"
+
+# ----------------------------------------------------------------------------
+# Constant outputs and unread inputs
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_bresp", "axi_rresp"]
+reason = "every AXI4-Lite response is OKAY (interface datasheet, sections 1 and 6)"
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_rdata[25]", "axi_rdata[27]", "axi_rdata[28]", "axi_rdata[29]", "axi_rdata[31]"]
+reason = "no register of the register map holds these bits, so they read as 0"
+
+[[allow]]
+what   = "constant_output"
+names  = ["sock0_tx_data[4]", "sock0_tx_data[3]", "sock0_tx_data[2]", "sock0_tx_data[1]", "sock0_tx_data[0]",
+          "sock1_tx_data[4]", "sock1_tx_data[3]", "sock1_tx_data[2]", "sock1_tx_data[1]", "sock1_tx_data[0]",
+          "sock2_tx_data[4]", "sock2_tx_data[3]", "sock2_tx_data[2]", "sock2_tx_data[1]", "sock2_tx_data[0]",
+          "sock3_tx_data[4]", "sock3_tx_data[3]", "sock3_tx_data[2]", "sock3_tx_data[1]", "sock3_tx_data[0]",
+          "sock4_tx_data[4]", "sock4_tx_data[3]", "sock4_tx_data[2]", "sock4_tx_data[1]", "sock4_tx_data[0]",
+          "sock5_tx_data[4]", "sock5_tx_data[3]", "sock5_tx_data[2]", "sock5_tx_data[1]", "sock5_tx_data[0]",
+          "sock6_tx_data[4]", "sock6_tx_data[3]", "sock6_tx_data[2]", "sock6_tx_data[1]", "sock6_tx_data[0]",
+          "sock7_tx_data[4]", "sock7_tx_data[3]", "sock7_tx_data[2]", "sock7_tx_data[1]", "sock7_tx_data[0]"]
+reason = "the five reserved bits of every message are 0 on egress (interface datasheet, section 3.3)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_wdata[31]", "axi_wdata[30]", "axi_wdata[29]", "axi_wdata[28]", "axi_wdata[27]", "axi_wdata[26]",
+          "axi_wdata[25]", "axi_wdata[24]", "axi_wdata[23]", "axi_wdata[22]", "axi_wdata[21]", "axi_wdata[20]",
+          "axi_wdata[19]", "axi_wstrb[3]"]
+reason = "no writable register bit lies above bit 18, so these write data bits and the top byte's strobe are ignored"

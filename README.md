@@ -8,64 +8,102 @@ the commit markers, forwards, invalidations and memory notices to all
 affected sockets in one cycle, so every socket sees one order. The block is
 SystemVerilog RTL, implemented flat in ASAP7 at 1.0 GHz with 24 SRAM macros.
 
-![Placed layout](doc/layout.png)
+![Routed layout, run r06](doc/layout.png)
+
+The picture is the routed block of run r06: M3 green, M4 blue, M5 red, M6
+orange and M7 purple, with the 24 SRAM macros drawn as grey boxes. It is
+written by the final stage (`flow/final.tcl`).
 
 ## Status
 
-The design is not signed off. The RTL, its testbench, the protocol models
-and the flow through the clock tree are complete at full size. Routing, GDS
-and the full `signoff run` are not done yet, so every check after the clock
-tree is open. The picture above is the placed block of run r02.
+The design is not signed off. The RTL is frozen at commit d90fee1, with the
+outline fixed from its synthesis (specification, section 6.1): core
+290.142 x 234.090 um, die 292.302 x 236.250 um (69,056.3 um2).
 
-| Item | State |
+The first full pass, run r06, took the clock-tree database of the RTL before
+the freeze (commit 7e58d60) through routing to GDS, and `signoff run` was run
+on it in full at commit 5948101. Routing is clean, and the function, logic,
+layout and deck checks pass. Timing and slew do not. The frozen RTL differs
+from the routed one only in the reset synchronizer and the AXI ready logic
+(a clk reset now enters on the fifth edge and holds the AXI ready outputs
+low through it), and has been taken through placement but not yet routed.
+
+The table below gives the verdict of each check of that run (record
+r06_first_gds in `runs/`). Sixteen checks failed only because the pending
+list still named them as not run; every item under them passed, and those
+rows are gone.
+
+| Check | State at run r06 |
 |---|---|
-| RTL, all units at full size, `WINDOW_DEPTH` = 7 | done |
-| Testbench on the RTL (`signoff --only bench`) | passes |
-| Mutants (`signoff --only mutants`) | passes: 30 of 30, and 20 of 20 in control logic |
-| Murphi models (`make model`) | pass |
-| Four-state simulation, RTL and synthesized netlist | passes |
-| Scan shift simulation, 32 chains of the placed netlist | passes |
-| Floorplan and SLVT checks on the placed database | pass |
-| `signoff --early` on the placed database | passes (partial by design) |
-| Coverage (`signoff --only coverage`, commit 457b87d) | passes: lines 100%, branches 99.2% (249 of 251) |
-| Gate simulation, equivalence, crossings | not run at this commit |
-| Clock tree (run r03) | built; port registers within 22.1 ps of the mean arrival |
-| Global routing (run r04) | no overflow; detailed routing stopped on a script error |
-| Detailed routing, GDS, extracted timing, IR drop, DRC, LVS | not done yet |
+| design, size, bench, coverage, mutants | pass; coverage lines 100%, branches 99.2% |
+| gatesim, equiv, rtl, crossings | every item passes (44 runs on each netlist) |
+| placement, macros, grid, routing, antenna | every item passes; 0 router violations |
+| power, ir | pass; 201.2 mW, static drop 1.48% |
+| drc, lvs | every item passes; the deck ran on 144 of 720 windows |
+| corners, parasitics, clocks, sdc, constrained, exceptions, goals | pass |
+| structure | open: 49 constant outputs and 14 unread inputs, all by design; they are now listed under `[[allow]]`, which no run has judged yet |
+| slack | open: setup -112.0 ps at SS (563 endpoints), hold -10.2 ps at FF (9 endpoints) |
+| electrical | open: slew over 320 ps on 98 pins at SS |
 
-Open items beyond the sign-off checks listed in `signoff/pending`:
+The project's own checks ran on the same database: floorplan and M7 checks
+on the placed and final databases (every M7 shape of the 75,477 routed nets
+outside the reserved bands), SLVT share, the scan shift through all 32
+chains of the final netlist, and the four-state simulation of the RTL and
+the synthesized netlist. All pass: 111 of 111 floorplan items on the final
+database, SLVT 9.2%, the scan shift 65 of 65 over 14,451 flops, and the
+four-state simulation 34 of 34 on each.
 
-- There is no `make signoff` target yet, which is to rebuild every result
-  and run the full `signoff run`.
+On the frozen RTL, the bench (11 runs), mutants (30 of 30), coverage (lines
+592 of 592, branches 251 of 251), gate simulation of the synthesized netlist
+(44 runs), the four-state simulation, placement with the floorplan checks
+(111 of 111), the scan shift (65 of 65) and `signoff --early` pass.
+
+The open items are these, the first two also in `signoff/pending`:
+
+- Setup at the slow corner misses by up to 112 ps on 563 endpoints, 524 of
+  them the bank macros' write data inputs. The macros are clocked up to
+  131 ps ahead of the registers there, against a planned lead of 60 ps, and
+  the write data paths carry slews of up to 270 ps (run r06). No timing ECO
+  stage exists yet.
+- Hold misses on 9 endpoints at the fast corner, by 10 ps at worst, on scan
+  inputs fed from the `scan_in` ports (run r06).
+- The hold repair after the clock tree inserted 15,349 buffers, 12,110 of
+  them on scan links between clock branches (run r06 record). The chains now
+  keep the flops of one clock gate together; the effect shows after the
+  next clock tree.
+- Global routing needs 27 extra iterations for overflow in the central band
+  and the west side strip, and detailed routing took 3 hours 8 minutes
+  (run r06).
 - The bench's pair sweep of the pick order covers 1,179 of the 2,744 pairs
   of window entries of different ports.
 - The bench check that requests ordered just after a fatal one complete by
   the reference model has not been seen to fail on a faulty design.
 - A marked directory way that takes one more bit flip can decode as
   correctable and lose its mark, a limit of the SEC-DED code.
-- The hold repair after the first clock tree inserted 15,349 buffers
-  against a clock skew of 108 ps, with most violating endpoints on scan
-  and SRAM inputs (run r03).
+- The change order (scrub on correction) and its ECO are not started.
 
 ## Targets and results
 
-The figures below come from the runs named beside them. Timing before the
-clock tree uses ideal clocks and rests on the SRAMs' typical-only views, so
-it is an estimate.
+The figures below come from the runs named beside them. Every figure that
+rests on a path through an SRAM macro is an estimate, because the macros
+have a typical timing view only.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock | 1.0 GHz | setup slack +35.3 ps at SS, placed | run r02, commit a65860f |
-| Sustained rate, random addresses | at least 0.9 a cycle | 1.00 a cycle | bench `workload`, commit c7b1652 |
-| Uncontended latency | at most 13 cycles | 10 cycles | bench `latency`, commit c7b1652 |
-| SLVT share | at most 32% | 11.6% of 53,921 cells | run r02 |
-| Starting utilization | 50% | 50.0%, core 290.14 x 234.09 um | run r02 |
-| Aspect ratio | 1:1 to 1.25:1 | 1.239 | run r02 |
-| Cells | about 50,000 | 49,594 synthesized, 53,921 placed | runs r01 and r02 |
-| Scan chains | at most 500 flops | 32 chains, at most 465 | run r02 |
-| Hold, SS and FF | met | flow estimate after the clock tree: -4.4 ps worst, -13.1 ps total; not extracted | run r03 |
-| Static IR drop | at most 3% | not measured | |
-| Global-route overflow, SRAM pin DRC | none | overflow 0; DRC not measured (detailed routing not run) | run r04 |
+| Clock, setup at SS | 1.0 GHz, slack at least 0 | -112.0 ps, 563 endpoints | run r06, sign-off |
+| Hold at SS, TT and FF | slack at least 0 | -6.6, -7.2, -10.2 ps | run r06, sign-off |
+| Sustained rate, random addresses | at least 0.9 a cycle | 1.00 a cycle | bench `workload`, run r06 |
+| Uncontended latency | at most 13 cycles | 10 cycles | bench `latency`, run r06 |
+| SLVT share | at most 32% | 9.2% of 73,288 cells | run r06, final database |
+| Starting utilization | 50% | 50.0% (49.96%) | frozen RTL, commit d90fee1 |
+| Outline | rectangle, aspect 1:1 to 1.25:1 | core 290.142 x 234.090 um, aspect 1.239 | frozen RTL |
+| Cells | about 50,000 | 49,570 synthesized, 73,288 placed | run r06 |
+| Scan chains | at most 500 flops | 32 chains, at most 465 | run r06 |
+| Port registers on the side edges | within 50 ps of the mean | port skew 24.0 ps | run r06, sign-off `clocks` |
+| Static IR drop | at most 3% | 1.48% | run r06, sign-off |
+| M7 reservation | a third of the tracks free | 33.6% of the tracks in bands, no block metal in them | run r06, final database |
+| Global-route overflow | none | 0 | run r06 |
+| SRAM pins and DRC | every pin reached, no violation | 0 router violations, 0 DRC violations | run r06, sign-off |
 
 ## Repository
 
@@ -95,9 +133,12 @@ Icarus Verilog, KLayout, and the Debian package `rumur` for `make model`.
 | Command | Result |
 |---|---|
 | `make ci` | The test command: lock, design, bench, coverage and mutants by `signoff`, the four-state simulation, the flow through placement with its checks, `signoff --early` on the placed database |
-| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `final` | The flow up to the named stage, each stage restarting from the saved database of the one before; `route` and `final` have not completed a run yet |
+| `make` | The flow through the hand-off views: GDS, DEF, netlist and SPEF in `build/emmett_dir/final`, Liberty for SS, TT and FF and the abstract LEF in `build/emmett_dir/views` |
+| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `final`, `views` | The flow up to the named stage, each stage restarting from the saved database of the one before when its inputs' content has changed |
+| `make signoff` | The flow, the full `signoff run`, and the project's own checks (four-state, scan shift on the final netlist, floorplan, M7 and SLVT checks on the placed and final databases); about seven hours on 8 threads, of which detailed routing took 3 hours 8 minutes in run r06 |
 | `make model` | Both Murphi models (outside CI, about three minutes) |
-| `make fourstate`, `make scan-shift` | The four-state and scan shift simulations |
+| `make fourstate`, `scan-shift`, `scan-shift-final`, `check-floorplan`, `check-final` | The project's own checks one at a time |
 
 `build/` holds every result. It is not committed and may be a link to a
-scratch disk.
+scratch disk. `runs/signoff.csv` is written by `signoff run --record` and
+`doc/layout.png` by the final stage.
