@@ -56,7 +56,8 @@ four-state simulation 34 of 34 on each.
 On the frozen RTL, the bench (11 runs), mutants (30 of 30), coverage (lines
 592 of 592, branches 251 of 251), gate simulation of the synthesized netlist
 (44 runs), the four-state simulation, placement with the floorplan checks
-(111 of 111), the scan shift (65 of 65) and `signoff --early` pass.
+(111 of 111), the scan shift (65 of 65) and `signoff --early` pass. Its
+clock tree stage (run r07) stopped on the port register check below.
 
 The open items are these, the first two also in `signoff/pending`:
 
@@ -67,10 +68,12 @@ The open items are these, the first two also in `signoff/pending`:
   stage exists yet.
 - Hold misses on 9 endpoints at the fast corner, by 10 ps at worst, on scan
   inputs fed from the `scan_in` ports (run r06).
-- The hold repair after the clock tree inserted 15,349 buffers, 12,110 of
-  them on scan links between clock branches (run r06 record). The chains now
-  keep the flops of one clock gate together; the effect shows after the
-  next clock tree.
+- The hold repair after the first clock tree inserted 15,349 buffers,
+  12,110 of them on scan links between clock branches (run r06 record).
+  With the chains grouped by clock gate, the tree of the frozen RTL needed
+  6,019 (run r07), but that stage stopped on its own check: side edge port
+  registers lie up to 33.1 ps from the mean arrival, over its bound of
+  30 ps.
 - Global routing needs 27 extra iterations for overflow in the central band
   and the west side strip, and detailed routing took 3 hours 8 minutes
   (run r06).
