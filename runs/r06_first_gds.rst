@@ -201,6 +201,12 @@ Next
 - The next clock tree, on the frozen RTL, with the scan chains grouped by
   clock gate (commit 1d8eb89), to show the hold buffers that this saves.
 
+The steps of ``make signoff`` were run one at a time, in a checkout of
+commit 5948101 with the same build folder (``make final``, ``make views``,
+the command with ``--record``, then ``check-final``, ``scan-shift-final``,
+``fourstate`` and ``fourstate-netlist``), not as the one target, and the
+flow before global routing was not rebuilt from a clean checkout.
+
 Not checked in this run: the frozen RTL (it differs in the reset
 synchronizer and the AXI ready logic, and was placed but not routed), and
 the hand-off views against the layout, which no check compares.
