@@ -57,6 +57,31 @@ than the specification's 50 ps::
 The stage saved no database. The setup misses before repair are the bank
 write data paths of r06 again, seen here with placement estimates.
 
-Next: balance the side edge port registers in the tree stage (the tree
-builder placed them up to 33 ps late), and set the macro clock lead from
-the write data paths as well as from the macros' hold.
+Three further runs of the stage tried to pull the late registers in
+before the repair: on each leaf, the side edge port registers more than
+12 ps after the mean moved to a buffer of their own, hung on a nearby tree
+buffer whose arrival should meet the mean (649 registers on 87 buffers).
+Each made the spread wider at the stage's final check, so the change was
+not kept.
+
+.. list-table:: Side edge port registers at SS after the tried fixes
+   :header-rows: 1
+
+   * - Attempt
+     - Spread from the mean
+   * - None (r07)
+     - -2.9 to +33.1 ps
+   * - Buffer hung by an estimated delay, within 150 um
+     - -7.0 to +54.3 ps
+   * - Within 60 um, two passes with the measured delay
+     - -22.8 to +83.2 ps
+   * - As above, with a relay beside the tree buffer
+     - -47.6 to +76.5 ps
+
+The arrivals that the stage measured while it hung the buffers did not
+hold at its end, after hold repair, legalization and the constraints read
+again, and the cause was not found.
+
+Next: find why those arrivals moved, then balance the side edge port
+registers in the tree stage, and set the macro clock lead from the write
+data paths as well as from the macros' hold.
