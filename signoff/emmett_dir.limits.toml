@@ -83,3 +83,10 @@ min    = 0.9
 [[goal]]
 figure = "bench_uncontended_latency_cycles"
 max    = 13
+
+# Outline fixed at RTL freeze: die 292.302 x 236.250 um, from the frozen
+# netlist's cells and macros at 50% starting utilization, aspect 1.24
+[[goal]]
+figure = "die_area_um2"
+min    = 69050
+max    = 69062
