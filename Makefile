@@ -18,6 +18,7 @@ all: views
 include model/model.mk
 include flow/backend.mk
 include tests/checks.mk
+include eco/eco.mk
 
 # ----------------------------------------------------------------------------
 # Content hashes
