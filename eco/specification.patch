@@ -63,7 +63,7 @@
  
  A way that decodes as uncorrectable is marked. A marked way never hits, and
  the mark travels with the set through UPD and the bypass. Whenever the set is
-@@ -505,34 +511,45 @@
+@@ -505,34 +511,49 @@
  window also raises the sustained rate, since an entry whose bank is blocked
  holds up fewer younger requests.
  
@@ -128,5 +128,9 @@
 +ERR_COUNT as first planned, so the AXI read multiplexer of ``ctl_regs`` gains
 +one 8-bit input. The change was estimated at about 100 cells: one OR gate and
 +its buffering in each channel, the scrub flag, the counter with its
-+saturation and clear, the read path and the bypass terms. The base database
-+is the frozen start of the ECO.
++saturation and clear, the read path and the bypass terms. Synthesis of the
++scrub revision with the base settings (``make eco-synth``) gives 49,437
++standard cells and 14,466 flip-flops, 56 cells and the 8 counter flops more
++than the base revision, so the ``clk`` domain holds 14,399 flops and still
++fits 31 chains of at most 465. The base database is the frozen start of the
++ECO.
