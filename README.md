@@ -83,7 +83,12 @@ The open items are these, the first two also in `signoff/pending`:
   the reference model has not been seen to fail on a faulty design.
 - A marked directory way that takes one more bit flip can decode as
   correctable and lose its mark, a limit of the SEC-DED code.
-- The change order (scrub on correction) and its ECO are not started.
+- The change order (scrub on correction) stands as patches in `eco/` for
+  the RTL, the interface datasheet and the specification. The bench still
+  checks the base revision's error counts, so with
+  `signoff/emmett_dir_eco.toml` its `errors` run fails 9 checks, and
+  coverage and mutants cannot run. The ECO stage on the base database is
+  not written.
 
 ## Targets and results
 
@@ -121,6 +126,7 @@ have a typical timing view only.
 | `scripts/` | Project checks that `signoff` does not make |
 | `tests/` | Four-state and scan shift simulations |
 | `signoff/` | Sign-off configuration, locked limits and the pending list |
+| `eco/` | Patches of the scrub revision and the make rules that apply them |
 | `doc/` | Specification, interface datasheet, integration notes, design review |
 | `runs/` | Table of runs and a record of each run that decided something |
 
@@ -140,6 +146,7 @@ Icarus Verilog, KLayout, and the Debian package `rumur` for `make model`.
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `final`, `views` | The flow up to the named stage, each stage restarting from the saved database of the one before when its inputs' content has changed |
 | `make signoff` | The flow, the full `signoff run`, and the project's own checks (four-state, scan shift on the final netlist, floorplan, M7 and SLVT checks on the placed and final databases); about seven hours on 8 threads, of which detailed routing took 3 hours 8 minutes in run r06 |
 | `make model` | Both Murphi models (outside CI, about three minutes) |
+| `make eco-src`, `eco-synth` | The scrub revision: a patched copy of `rtl/`, `models/`, `tb/` and `doc/` with its own `design.json` in `build/emmett_dir_eco/src`, and its synthesis with the base settings in `build/emmett_dir_eco/synth` |
 | `make fourstate`, `scan-shift`, `scan-shift-final`, `check-floorplan`, `check-final` | The project's own checks one at a time |
 
 `build/` holds every result. It is not committed and may be a link to a
