@@ -137,8 +137,8 @@
      wr_marks <= marks;
    end
  
-+  // Scrub. A lookup that corrected its SRAM read and is not fatal writes its
-+  // set back, and counts as a write for the bypass.
++  // Scrub write-back. A lookup in WR that corrected its SRAM read and is not
++  // fatal writes its set back, and this counts as a write for the bypass.
 +  assign wr_scrub = event_correctable & ~event_fatal;
 +  assign wr_store = wr_write | wr_scrub;
 +
