@@ -48,3 +48,94 @@ $(ECO_BUILD)/synth/1_synth.v: $(ECO_BUILD)/synth/inputs.sha256
 
 .PHONY: eco-synth
 eco-synth: $(ECO_BUILD)/synth/1_synth.v
+
+# ----------------------------------------------------------------------------
+# Stage on the base database
+# ----------------------------------------------------------------------------
+
+# The start is the base revision's final database and the chain report of
+# its placement. A trial on another routed database names it here, with
+# ECO_LEAF_ALIASES for registers that it calls by older names.
+ECO_BASE_DB      ?= $(BUILD)/final/final.odb
+ECO_BASE_CHAINS  ?= $(BUILD)/place/scan_chains.txt
+ECO_LEAF_ALIASES ?=
+ECO_THREADS      ?= 4
+ECO_STAGE_SCRIPTS := $(STAGE_SCRIPTS) eco/netlist.tcl
+
+ECO_ENVIRONMENT = ECO_BUILD=$(ECO_BUILD) ECO_THREADS=$(ECO_THREADS) \
+                  ECO_BASE_NETLIST=$(BUILD)/synth/1_synth.v ECO_NETLIST=$(ECO_BUILD)/synth/1_synth.v \
+                  ECO_BASE_CHAINS=$(ECO_BASE_CHAINS) ECO_LEAF_ALIASES='$(ECO_LEAF_ALIASES)'
+ECO_OPENROAD    = $(ECO_ENVIRONMENT) openroad -no_init -exit -threads $(ECO_THREADS)
+
+$(ECO_BUILD)/start/inputs.sha256: $(ECO_BASE_DB) FORCE
+	$(call hash,$<)
+
+$(ECO_BUILD)/start/start.odb: $(ECO_BUILD)/start/inputs.sha256
+	cp $(ECO_BASE_DB) $@
+
+# Netlist patch, placement of the new cells, clock leaves and scan chains
+$(ECO_BUILD)/patch/inputs.sha256: $(ECO_BUILD)/start/start.odb $(ECO_BUILD)/synth/1_synth.v $(BUILD)/synth/1_synth.v FORCE
+	$(call hash,$(wordlist 1,3,$^) $(ECO_BASE_CHAINS) eco/patch.tcl $(ECO_STAGE_SCRIPTS) constraints/func.sdc,$(ECO_LEAF_ALIASES))
+
+$(ECO_BUILD)/patch/patch.odb: $(ECO_BUILD)/patch/inputs.sha256
+	rm -f $@
+	$(ECO_OPENROAD) eco/patch.tcl 2>&1 | tee $(@D)/patch.log
+
+$(ECO_BUILD)/route/inputs.sha256: $(ECO_BUILD)/patch/patch.odb FORCE
+	$(call hash,$< eco/route.tcl $(STAGE_SCRIPTS) constraints/func.sdc)
+
+$(ECO_BUILD)/route/route.odb: $(ECO_BUILD)/route/inputs.sha256
+	rm -f $@
+	$(ECO_OPENROAD) eco/route.tcl 2>&1 | tee $(@D)/route.log
+
+# Fill, views, GDS and extraction by the base final stage
+$(ECO_BUILD)/final/inputs.sha256: $(ECO_BUILD)/route/route.odb FORCE
+	$(call hash,$< flow/final.tcl eco/stage.tcl $(STAGE_SCRIPTS) constraints/func.sdc)
+
+$(ECO_BUILD)/final/final.odb: $(ECO_BUILD)/final/inputs.sha256
+	rm -f $@ $(@D)/final.gds
+	ECO_STAGE=final $(ECO_OPENROAD) eco/stage.tcl 2>&1 | tee $(@D)/final.log
+
+$(ECO_BUILD)/views/inputs.sha256: $(ECO_BUILD)/final/final.odb FORCE
+	$(call hash,$< flow/views.tcl eco/stage.tcl $(STAGE_SCRIPTS) constraints/func.sdc)
+
+$(ECO_BUILD)/views/emmett_dir.lef: $(ECO_BUILD)/views/inputs.sha256
+	rm -f $@ $(foreach corner,$(VIEW_CORNERS),$(@D)/emmett_dir_$(corner).lib)
+	for corner in $(VIEW_CORNERS); do \
+	  VIEW_CORNER=$$corner ECO_STAGE=views $(ECO_OPENROAD) eco/stage.tcl 2>&1 | tee $(@D)/views_$$corner.log; \
+	done
+	test -s $@
+
+.PHONY: eco-patch eco-route eco-final eco-views
+eco-patch: $(ECO_BUILD)/patch/patch.odb
+eco-route: $(ECO_BUILD)/route/route.odb
+eco-final: $(ECO_BUILD)/final/final.odb
+eco-views: $(ECO_BUILD)/views/emmett_dir.lef
+
+# ----------------------------------------------------------------------------
+# Checks of the patched database
+# ----------------------------------------------------------------------------
+
+# The scan shift and the four-state simulation of tests/checks.mk, on the
+# final netlist of the ECO and the chains that the patch recorded
+ECO_SCAN_DIR     := $(ECO_BUILD)/checks/scan
+ECO_SCAN_NETLIST := $(ECO_SCAN_DIR)/emmett_dir_scan.v
+
+.PHONY: eco-scan-shift eco-scan-netlist eco-fourstate
+eco-scan-netlist:
+	@test -f $(ECO_BUILD)/final/final.odb || { echo "$(ECO_BUILD)/final/final.odb is missing: make eco-final first"; exit 1; }
+	mkdir -p $(ECO_SCAN_DIR)
+	rm -f $(ECO_SCAN_NETLIST)
+	SCAN_PLACED_DB=$(ECO_BUILD)/final/final.odb SCAN_NETLIST=$(ECO_SCAN_NETLIST) \
+	  openroad -no_init -exit -threads $(ECO_THREADS) tests/scan/write_netlist.tcl 2>&1 | tee $(ECO_SCAN_DIR)/write_netlist.log
+	test -s $(ECO_SCAN_NETLIST)
+
+eco-scan-shift: eco-scan-netlist
+	$(MAKE) --no-print-directory scan-simulation SCAN_DIR=$(ECO_SCAN_DIR) SCAN_NETLIST=$(ECO_SCAN_NETLIST) \
+	  SCAN_REPORT=$(ECO_BUILD)/patch/scan_chains.txt
+
+# The four-state bench on the ECO's final netlist. The patch leaves the
+# macro models and the bench as they are.
+eco-fourstate:
+	$(MAKE) --no-print-directory fourstate-netlist FOURSTATE_DIR=$(ECO_BUILD)/fourstate \
+	  FOURSTATE_NETLIST=$(ECO_BUILD)/final/final.v
