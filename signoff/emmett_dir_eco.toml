@@ -13,25 +13,27 @@ patience = 2
 # clk_ctl is clk divided by two outside the block, with aligned rising edges
 related_clocks = [["clk", "clk_ctl"]]
 
-# The netlist is written by make eco-synth. The database and GDS are those
-# that the ECO stage will write on the frozen base database.
+# The netlist is written by make eco-synth, the database, DEF and GDS by
+# make eco-final from the ECO stage's routed database
 [files]
 synth = "build/emmett_dir_eco/synth/1_synth.v"
 odb   = "build/emmett_dir_eco/final/final.odb"
+def   = "build/emmett_dir_eco/final/final.def"
 gds   = "build/emmett_dir_eco/final/final.gds"
 
 # ----------------------------------------------------------------------------
 # Frozen base
 # ----------------------------------------------------------------------------
 
-# The start is the base revision's final database, which the ECO stage
-# copies in. Base placement and clock tree stay, and the eight flops of the
-# scrub count join existing clock leaves as the only new clock sinks.
+# The start is the base revision's final database, which make eco-patch
+# copies in. Base placement and clock tree stay. The patch names every
+# cell it adds eco_*, and the eight flops of the scrub count join existing
+# clock leaves as the only new clock sinks.
 [frozen]
 start  = "build/emmett_dir_eco/start/start.odb"
-keep   = ["ports", "clock_tree", "pins", "pin_order", "outline"]
-except = ["u_error.scrub_count*"]
-reason = "the scrub count flops are the change order's new clock sinks on existing leaves"
+keep   = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
+except = ["eco_*", "u_error.scrub_count*"]
+reason = "eco_* are the gates of the scrub patch, placed beside their loads with every base cell locked; the scrub count flops are the change order's new clock sinks on existing leaves and chains"
 
 # At most 250 cells added or moved on the base placement
 [[goal]]
