@@ -27,4 +27,5 @@ r04    b27b9f5    global route    n/a       0         n/a        0           n/a
 r05    7e58d60    detailed route  n/a       0         n/a        0           n/a    n/a         r05_detailed_route.rst
 r06    5948101    sign-off        -112.0    -17,000   -10.2      0           0      37,318      r06_first_gds.rst
 r07    1d8eb89    clock tree      +10.4     0         +10.0      n/a         n/a    n/a         r07_frozen_clock_tree.rst
+r09    f4bb308    ECO patch       n/a       n/a       n/a        n/a         n/a    n/a         r09_scrub_eco.rst
 =====  =========  ==============  ========  ========  =========  ==========  =====  ==========  =========================
