@@ -87,8 +87,10 @@ The open items are these, the first two also in `signoff/pending`:
   the RTL, the interface datasheet and the specification. The bench still
   checks the base revision's error counts, so with
   `signoff/emmett_dir_eco.toml` its `errors` run fails 9 checks, and
-  coverage and mutants cannot run. The ECO stage on the base database is
-  not written.
+  coverage and mutants cannot run. The ECO stage (`make eco-patch` to
+  `eco-views`) was tried on the r06 database only (record r09_scrub_eco):
+  its patch added 1,069 cells against the limit of 250, and routing and
+  sign-off of the ECO database have not been run.
 
 ## Targets and results
 
@@ -147,6 +149,8 @@ Icarus Verilog, KLayout, and the Debian package `rumur` for `make model`.
 | `make signoff` | The flow, the full `signoff run`, and the project's own checks (four-state, scan shift on the final netlist, floorplan, M7 and SLVT checks on the placed and final databases); about seven hours on 8 threads, of which detailed routing took 3 hours 8 minutes in run r06 |
 | `make model` | Both Murphi models (outside CI, about three minutes) |
 | `make eco-src`, `eco-synth` | The scrub revision: a patched copy of `rtl/`, `models/`, `tb/` and `doc/` with its own `design.json` in `build/emmett_dir_eco/src`, and its synthesis with the base settings in `build/emmett_dir_eco/synth` |
+| `make eco-patch`, `eco-route`, `eco-final`, `eco-views` | The ECO stage on the base final database (`ECO_BASE_DB`): netlist patch, placement, clock leaves and chains, incremental routing, fill, GDS and views in `build/emmett_dir_eco` |
+| `make eco-scan-shift`, `eco-fourstate` | Scan shift and four-state simulation on the ECO's final netlist |
 | `make fourstate`, `scan-shift`, `scan-shift-final`, `check-floorplan`, `check-final` | The project's own checks one at a time |
 
 `build/` holds every result. It is not committed and may be a link to a
