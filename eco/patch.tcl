@@ -321,7 +321,7 @@ proc wrong_targets {} {
 # gate reads matched nets only, and for a small new cone of the patched
 # netlist that, put in its place, makes changed endpoints right and leaves
 # every other endpoint as it was. The closest pairs by value go first.
-set largest_cone  24
+set largest_cone  8
 set moves_made    0
 set pin_moves     {}
 while {[llength [set wrong [wrong_targets]]]} {

@@ -125,9 +125,10 @@ flops, on a fault of the script (an odb object passed to ``get_pins``)::
 
    [ERROR STA-0332] object '_f09a450fdb550000_p_odb__dbInst/A' is not a pin.
 
-The fault is mended in the committed script. A second trial with new
-cones of up to 24 gates was started and had not finished when this record
-was written.
+The fault is mended in the committed script, which has not run since. A
+second trial that allowed new cones of up to 24 gates had not finished its
+first rewiring round after 15 minutes and was stopped, so the script keeps
+the limit of 8.
 
 3. Open items
 ============
