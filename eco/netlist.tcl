@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# netlist.tcl    Gate netlists, their signatures and cone lookup
+# netlist.tcl    Gate netlists and their random signatures
 # ----------------------------------------------------------------------------
 
 # A netlist is held in the array named by its tag:
@@ -14,8 +14,8 @@
 # compared cycle by cycle on the names that synthesis keeps.
 
 namespace eval netlist {
-  variable width 4096
-  variable mask  [expr {(1 << 4096) - 1}]
+  variable width 16384
+  variable mask  [expr {(1 << 16384) - 1}]
 }
 
 # ----------------------------------------------------------------------------
@@ -79,10 +79,6 @@ proc netlist::read_functions {libraries} {
 proc netlist::is_sequential {master} {
   variable sequential
   return [info exists sequential($master)]
-}
-
-proc netlist::has_function {master pin} {
-  return [llength [info commands ::netlist::cell::$master/$pin]]
 }
 
 # ----------------------------------------------------------------------------
@@ -335,8 +331,9 @@ proc netlist::sort_gates {tag} {
 
 # Random bits of a leaf, the same in every netlist for the same name.
 # Decoders of small constants seldom fire on uniform bits, so in the upper
-# half of the patterns the bits of a bus above 2**6, then above 2**3, are
-# held at 0 (at 1 on a register's QN).
+# half of the patterns the bits of a bus from 2**6 up are held at 0 (at 1
+# on a register's QN), and in the top quarter bits 0 and 1 as well. The
+# word addresses of the register map then recur in one pattern of 16 there.
 proc netlist::leaf_value {key} {
   variable width
   variable mask
@@ -358,9 +355,10 @@ proc netlist::leaf_value {key} {
 
   if {[regexp {\[(\d+)\]([^\[]*)$} $key -> index]} {
     set quarter [expr {$width / 4}]
-    set high    [expr {((1 << (2 * $quarter)) - 1) << (2 * $quarter)}]
-    set low     [expr {$index >= 6 ? $high : ($index >= 3 ? ((1 << $quarter) - 1) << (3 * $quarter) : 0)}]
-    set value   [expr {[string match */QN $key] ? $value | $low : $value & ~$low}]
+    set upper   [expr {((1 << (2 * $quarter)) - 1) << (2 * $quarter)}]
+    set top     [expr {((1 << $quarter) - 1) << (3 * $quarter)}]
+    set held    [expr {$index >= 6 ? $upper : ($index < 2 ? $top : 0)}]
+    set value   [expr {[string match */QN $key] ? $value | $held : $value & ~$held}]
   }
   return $value
 }
@@ -388,126 +386,4 @@ proc netlist::simulate {tag} {
 
 proc netlist::ones {value} {
   return [string length [string map {0 ""} [format %llb $value]]]
-}
-
-# ----------------------------------------------------------------------------
-# Cones
-# ----------------------------------------------------------------------------
-
-# Leaves that a net depends on, or "" past limit gates
-proc netlist::support {tag net limit} {
-  upvar #0 $tag design
-  set leaves [dict create]
-  set seen   [dict create $net 1]
-  set stack  [list $net]
-  set gates  0
-  while {[llength $stack]} {
-    set net   [lindex $stack end]
-    set stack [lrange $stack 0 end-1]
-    set driver $design(driver,$net)
-    if {[lindex $driver 0] eq "leaf"} {
-      dict set leaves [lindex $driver 1] 1
-      continue
-    }
-    if {[incr gates] > $limit} {
-      return ""
-    }
-    foreach {pin input} [lindex $design(gate,[lindex $driver 0]) 1] {
-      if {![dict exists $seen $input]} {
-        dict set seen $input 1
-        lappend stack $input
-      }
-    }
-  }
-  return [lsort [dict keys $leaves]]
-}
-
-# Gates that read each net, for tracing forward
-proc netlist::index_readers {tag} {
-  upvar #0 $tag design
-  array unset design reader,*
-  set position 0
-  foreach name $design(gates) {
-    set design(position,$name) [incr position]
-    foreach {pin net} [lindex $design(gate,$name) 1] {
-      lappend design(reader,$net) $name
-    }
-  }
-}
-
-# Values of the gates after net takes value, without changing the netlist.
-# Returns the changed values as a dict of net and value.
-proc netlist::propagate {tag net value} {
-  upvar #0 $tag design
-  variable mask
-  set changed [dict create $net $value]
-  set queue   {}
-  set queued  [dict create]
-  set pending [list $net]
-  while {[llength $pending]} {
-    set next {}
-    foreach source $pending {
-      if {![info exists design(reader,$source)]} continue
-      foreach reader $design(reader,$source) {
-        if {![dict exists $queued $reader]} {
-          dict set queued $reader 1
-          lappend queue [list $design(position,$reader) $reader]
-          foreach {pin output} [lindex $design(gate,$reader) 2] {
-            lappend next $output
-          }
-        }
-      }
-    }
-    set pending $next
-  }
-  foreach entry [lsort -integer -index 0 $queue] {
-    set name [lindex $entry 1]
-    lassign $design(gate,$name) master gate_inputs gate_outputs
-    set values {}
-    foreach {pin input} $gate_inputs {
-      lappend values [expr {[dict exists $changed $input] ? [dict get $changed $input] : $design(value,$input)}]
-    }
-    foreach {pin output} $gate_outputs {
-      set result [expr {[cell::$master/$pin {*}$values] & $mask}]
-      if {$result != $design(value,$output)} {
-        dict set changed $output $result
-      }
-    }
-  }
-  return $changed
-}
-
-# Structural identity of every net: equal numbers for equal gate trees
-# over the same leaves, shared by all netlists hashed in one session
-proc netlist::hash_structure {tag} {
-  upvar #0 $tag design
-  variable structure
-  variable function_body
-  if {![info exists structure]} {
-    set structure [dict create]
-  }
-  foreach key [array names design driver,*] {
-    set driver $design($key)
-    if {[lindex $driver 0] eq "leaf"} {
-      set design(shape,[string range $key 7 end]) [intern "leaf [lindex $driver 1]"]
-    }
-  }
-  foreach name $design(gates) {
-    lassign $design(gate,$name) master gate_inputs gate_outputs
-    set shapes {}
-    foreach {pin net} $gate_inputs {
-      lappend shapes $design(shape,$net)
-    }
-    foreach {pin net} $gate_outputs {
-      set design(shape,$net) [intern [list [info body cell::$master/$pin] $shapes]]
-    }
-  }
-}
-
-proc netlist::intern {text} {
-  variable structure
-  if {![dict exists $structure $text]} {
-    dict set structure $text [dict size $structure]
-  }
-  return [dict get $structure $text]
 }

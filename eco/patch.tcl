@@ -52,8 +52,6 @@ foreach tag {base eco data} {
   netlist::sort_gates $tag
   netlist::simulate $tag
 }
-netlist::index_readers data
-netlist::index_readers eco
 
 # ----------------------------------------------------------------------------
 # Changed endpoints
@@ -80,9 +78,6 @@ foreach key [array names base endpoint,*] {
   }
 }
 puts "Patch: [llength $targets] endpoints changed, [llength $added] of them on new registers"
-foreach endpoint $targets {
-  puts "Patch: changed $endpoint"
-}
 
 # Endpoints of the database that differ from the patched netlist before
 # the patch, outside the change
@@ -94,361 +89,18 @@ foreach key [array names eco endpoint,*] {
     lappend foreign $endpoint
   }
 }
-puts "Patch: [llength $foreign] unchanged endpoints differ between the database and the base netlist"
-foreach endpoint [lrange $foreign 0 19] {
+foreach key [array names data endpoint,*] {
+  if {![info exists eco($key)]} {
+    lappend foreign [string range $key 9 end]
+  }
+}
+puts "Patch: [llength $foreign] unchanged endpoints differ between the database and the patched netlist"
+foreach endpoint [lsort $foreign] {
   puts "Patch: differs $endpoint"
 }
 
 # ----------------------------------------------------------------------------
-# Matching nets
-# ----------------------------------------------------------------------------
-
-# Database nets by value, the first in evaluation order kept, so that a
-# match is the root of a buffer tree rather than one of its branches
-set values [dict create]
-foreach key [array names data driver,*] {
-  if {[lindex $data($key) 0] eq "leaf"} {
-    set net [string range $key 7 end]
-    dict set values $data(value,$net) $net
-  }
-}
-foreach name $data(gates) {
-  foreach {pin net} [lindex $data(gate,$name) 2] {
-    if {![dict exists $values $data(value,$net)]} {
-      dict set values $data(value,$net) $net
-    }
-  }
-}
-
-# A match of a value with few ones or few zeros is taken only when both
-# nets depend on the same leaves.
-set trust_bits 8
-proc trusted {net other} {
-  global eco data trust_bits
-  set ones [netlist::ones $eco(value,$net)]
-  if {$ones >= $trust_bits && $ones <= $netlist::width - $trust_bits} {
-    return 1
-  }
-  set leaves [netlist::support eco $net 4000]
-  return [expr {$leaves ne "" && $leaves eq [netlist::support data $other 4000]}]
-}
-
-# Database net of the same function as a net of the patched netlist, and
-# whether it is inverted
-proc locate {net} {
-  global eco values located
-  if {[info exists located($net)]} {
-    return $located($net)
-  }
-  set value $eco(value,$net)
-  set found ""
-  if {[dict exists $values $value] && [trusted $net [dict get $values $value]]} {
-    set found [list [dict get $values $value] 0]
-  } else {
-    set inverse [expr {$value ^ $netlist::mask}]
-    if {[dict exists $values $inverse] && [trusted $net [dict get $values $inverse]]} {
-      set found [list [dict get $values $inverse] 1]
-    }
-  }
-  set located($net) $found
-  return $found
-}
-
-# ----------------------------------------------------------------------------
-# Cone copy
-# ----------------------------------------------------------------------------
-
-# New cells of the patch: NAME {master pins}, pins mapping pin to net
-set new_cells [dict create]
-set new_nets  {}
-
-proc add_cell {name master pins} {
-  global new_cells data
-  dict set new_cells $name [list $master $pins]
-}
-
-# Database net that carries a net of the patched netlist, copying the
-# gates of its cone that the database lacks
-proc build {net} {
-  global eco data built new_nets added_registers
-  if {[info exists built($net)]} {
-    return $built($net)
-  }
-  set driver $eco(driver,$net)
-  if {[lindex $driver 0] eq "leaf" && [lindex [split [lindex $driver 1] /] 0] in $added_registers} {
-    set result eco_$net
-    lappend new_nets $result
-  } elseif {[llength [set match [locate $net]]]} {
-    lassign $match result inverted
-    if {$inverted} {
-      set inverter eco_inverter_[llength $new_nets]
-      set output   eco_$net
-      lappend new_nets $output
-      add_cell $inverter INVx1_ASAP7_75t_R [list A $result Y $output]
-      set result $output
-    }
-  } elseif {[lindex $driver 0] eq "leaf"} {
-    error "leaf [lindex $driver 1] of the patched netlist has no net in the database"
-  } else {
-    set gate [lindex $driver 0]
-    lassign $eco(gate,$gate) master gate_inputs gate_outputs
-    set pins {}
-    foreach {pin input} $gate_inputs {
-      lappend pins $pin [build $input]
-    }
-    foreach {pin output} $gate_outputs {
-      set built($output) eco_$output
-      lappend new_nets eco_$output
-      lappend pins $pin eco_$output
-    }
-    add_cell eco_$gate $master $pins
-    set result eco_$net
-  }
-  set built($net) $result
-  return $result
-}
-
-set added_registers [lsort -unique [lmap endpoint $added {lindex [split $endpoint /] 0}]]
-
-# Adds the new cells to the database's netlist, moves the readers of each
-# net in moves (old net to new net), and times the netlist again
-proc update_netlist {moves} {
-  global data new_cells entered values endpoints_of
-  dict for {name cell} $new_cells {
-    if {[info exists entered($name)]} continue
-    set entered($name) 1
-    lassign $cell master pins
-    netlist::add_instance data $name $master $pins 0
-  }
-  global pin_moves
-  dict for {old new} $moves {
-    if {[info exists data(reader,$old)]} {
-      foreach reader [lsort -unique $data(reader,$old)] {
-        lassign $data(gate,$reader) master gate_inputs gate_outputs
-        foreach {pin input} $gate_inputs {
-          if {$input eq $old} {
-            lappend pin_moves $reader/$pin $new
-          }
-        }
-        set gate_inputs [lmap item $gate_inputs {expr {$item eq $old ? $new : $item}}]
-        set data(gate,$reader) [list $master $gate_inputs $gate_outputs]
-      }
-    }
-    if {[dict exists $endpoints_of $old]} {
-      foreach endpoint [dict get $endpoints_of $old] {
-        lappend pin_moves $endpoint $new
-        set data(endpoint,$endpoint) $new
-      }
-    }
-  }
-  netlist::sort_gates data
-  netlist::index_readers data
-  index_endpoints
-}
-
-# Value of a new net: a copy carries that of its net in the patched
-# netlist, an inverter the inverse of its input
-proc new_value {net} {
-  global data eco values
-  if {![info exists data(value,$net)]} {
-    if {[string match *_inverted $net]} {
-      set data(value,$net) [expr {[new_value [string range $net 0 end-9]] ^ $netlist::mask}]
-    } else {
-      set data(value,$net) $eco(value,[string range $net 4 end])
-    }
-    if {![dict exists $values $data(value,$net)]} {
-      dict set values $data(value,$net) $net
-    }
-  }
-  return $data(value,$net)
-}
-
-proc index_endpoints {} {
-  global data endpoints_of
-  set endpoints_of [dict create]
-  foreach key [array names data endpoint,*] {
-    dict lappend endpoints_of $data($key) [string range $key 9 end]
-  }
-}
-index_endpoints
-
-# Values of the patched netlist, either polarity
-set eco_values [dict create]
-foreach key [array names eco value,*] {
-  dict set eco_values $eco($key) 1
-  dict set eco_values [expr {$eco($key) ^ $netlist::mask}] 1
-}
-
-# Unmatched nets of the patched netlist in the cone of a net, the gates
-# that a copy of it would need
-proc unmatched {net} {
-  global eco unmatched_cone added_registers
-  if {[info exists unmatched_cone($net)]} {
-    return $unmatched_cone($net)
-  }
-  set unmatched_cone($net) {}
-  set driver $eco(driver,$net)
-  if {[lindex $driver 0] eq "leaf" || [llength [locate $net]]} {
-    return {}
-  }
-  set cone [list $net]
-  foreach {pin input} [lindex $eco(gate,[lindex $driver 0]) 1] {
-    lappend cone {*}[unmatched $input]
-  }
-  set unmatched_cone($net) [lsort -unique $cone]
-  return $unmatched_cone($net)
-}
-
-# Endpoints still wrong in the database
-proc wrong_targets {} {
-  global targets added eco data
-  set wrong {}
-  foreach endpoint $targets {
-    if {$endpoint in $added} continue
-    if {$data(value,$data(endpoint,$endpoint)) != $eco(value,$eco(endpoint,$endpoint))} {
-      lappend wrong $endpoint
-    }
-  }
-  return $wrong
-}
-
-# ----------------------------------------------------------------------------
-# Rewiring
-# ----------------------------------------------------------------------------
-
-# A change in the RTL replaces a few signals, and the logic behind them is
-# unchanged. Each round looks for a database net of the old function whose
-# gate reads matched nets only, and for a small new cone of the patched
-# netlist that, put in its place, makes changed endpoints right and leaves
-# every other endpoint as it was. The closest pairs by value go first.
-set largest_cone  8
-set moves_made    0
-set pin_moves     {}
-while {[llength [set wrong [wrong_targets]]]} {
-  set old_nets [dict create]
-  set new_nets_seen [dict create]
-  foreach endpoint $wrong {
-    foreach net [unmatched $eco(endpoint,$endpoint)] {
-      if {[llength [unmatched $net]] <= $largest_cone} {
-        dict set new_nets_seen $net 1
-      }
-    }
-    set stack [list $data(endpoint,$endpoint)]
-    set seen  [dict create]
-    while {[llength $stack]} {
-      set net   [lindex $stack end]
-      set stack [lrange $stack 0 end-1]
-      if {[dict exists $seen $net] || [dict exists $eco_values $data(value,$net)]} continue
-      dict set seen $net 1
-      set driver $data(driver,$net)
-      if {[lindex $driver 0] eq "leaf"} continue
-      set frontier 1
-      foreach {pin input} [lindex $data(gate,[lindex $driver 0]) 1] {
-        if {![dict exists $eco_values $data(value,$input)]} {
-          set frontier 0
-          lappend stack $input
-        }
-      }
-      if {$frontier} {
-        dict set old_nets $net 1
-      }
-    }
-  }
-
-  set pairs {}
-  foreach old [dict keys $old_nets] {
-    foreach new [dict keys $new_nets_seen] {
-      set difference [netlist::ones [expr {$data(value,$old) ^ $eco(value,$new)}]]
-      set inverse    [expr {$netlist::width - $difference}]
-      if {$difference < $netlist::width / 8} {
-        lappend pairs [list $difference $old $new 0]
-      } elseif {$inverse < $netlist::width / 8} {
-        lappend pairs [list $inverse $old $new 1]
-      }
-    }
-  }
-
-  # Pairs whose changes do not meet are taken together in one round
-  set accepted {}
-  set claimed  [dict create]
-  foreach pair [lsort -integer -index 0 $pairs] {
-    lassign $pair difference old new inverted
-    if {[dict exists $claimed $old]} continue
-    set value [expr {$inverted ? $eco(value,$new) ^ $netlist::mask : $eco(value,$new)}]
-    set changed [netlist::propagate data $old $value]
-    set fixed  0
-    set broken 0
-    dict for {net net_value} $changed {
-      if {[dict exists $claimed $net]} {
-        incr broken
-      }
-      if {![dict exists $endpoints_of $net]} continue
-      foreach endpoint [dict get $endpoints_of $net] {
-        if {$endpoint in $targets} {
-          set right $eco(value,$eco(endpoint,$endpoint))
-          if {$net_value == $right} {
-            incr fixed
-          } elseif {$data(value,$net) == $right} {
-            incr broken
-          }
-        } else {
-          incr broken
-        }
-      }
-    }
-    if {$fixed && !$broken} {
-      lappend accepted [list $old $new $inverted $fixed]
-      foreach net [dict keys $changed] {
-        dict set claimed $net 1
-      }
-    }
-  }
-  if {![llength $accepted]} break
-
-  set moves [dict create]
-  foreach choice $accepted {
-    lassign $choice old new inverted fixed
-    set net [build $new]
-    if {$inverted} {
-      set inverter eco_inverter_[llength $new_nets]
-      lappend new_nets ${net}_inverted
-      add_cell $inverter INVx1_ASAP7_75t_R [list A $net Y ${net}_inverted]
-      set net ${net}_inverted
-    }
-    puts "Patch: $old takes $new[expr {$inverted ? " inverted" : ""}] as $net, $fixed endpoints right"
-    dict set moves $old $net
-    incr moves_made
-  }
-  update_netlist $moves
-  array unset located
-  array unset unmatched_cone
-  foreach created $new_nets {
-    new_value $created
-  }
-  dict for {old net} $moves {
-    dict for {changed_net changed_value} [netlist::propagate data $net $data(value,$net)] {
-      set data(value,$changed_net) $changed_value
-      if {![dict exists $values $changed_value]} {
-        dict set values $changed_value $changed_net
-      }
-    }
-  }
-}
-puts "Patch: $moves_made nets rewired, [llength [wrong_targets]] changed endpoints left for cone copies"
-
-# ----------------------------------------------------------------------------
-# Cone copies
-# ----------------------------------------------------------------------------
-
-set wrong [wrong_targets]
-foreach endpoint $targets {
-  if {$endpoint ni $added && $endpoint ni $wrong} continue
-  lappend pin_moves $endpoint [build $eco(endpoint,$endpoint)]
-}
-puts "Patch: [dict size $new_cells] gates copied, [llength $added_registers] registers added"
-
-# ----------------------------------------------------------------------------
-# Patch on the database
+# Database access
 # ----------------------------------------------------------------------------
 
 # New names take the database's escaped brackets, as the base names have
@@ -456,148 +108,380 @@ proc database_name {name} {
   return [string map {[ \\[ ] \\]} $name]
 }
 
-set created [dict create]
-proc database_net {name} {
-  global block created
-  if {[dict exists $created $name]} {
-    return [dict get $created $name]
+# Register of the patched netlist by its RTL name, which synthesis
+# extends with the kind of flop
+proc register_name {prefix} {
+  global eco
+  set names {}
+  foreach key [array names eco register,*] {
+    set name [string range $key 9 end]
+    if {[string first "$prefix\$" $name] == 0} {
+      lappend names $name
+    }
   }
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block [database_name $name]]
-    dict set created $name $net
+  if {[llength $names] != 1} {
+    error "[llength $names] registers of the patched netlist are named $prefix"
   }
-  return $net
+  return [lindex $names 0]
 }
 
-proc connect {inst pin net} {
-  set iterm [$inst findITerm $pin]
-  if {$iterm eq "NULL"} {
-    error "[$inst getName] has no pin $pin"
-  }
-  $iterm connect [database_net $net]
-}
-
-# Nets that may lose their last reader, and every net whose pins change
-set old_nets {}
-set touched  [dict create]
-
-# Copied gates
-set new_instances {}
-dict for {name cell} $new_cells {
-  lassign $cell master pins
-  set inst [odb::dbInst_create $block [$db findMaster $master] [database_name $name]]
-  foreach {pin net} $pins {
-    connect $inst $pin $net
-  }
-  lappend new_instances $inst
-}
-
-# Added registers, as scan flops of the same drive and flavour
-set scan_enable [[$block findBTerm $scan_enable_port] getNet]
-set new_flops {}
-foreach name $added_registers {
-  set master [lindex $eco(register,$name) 0]
-  if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master -> drive flavour]} {
-    error "added register $name is a $master, which has no scan twin"
-  }
-  set inst [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour] [database_name $name]]
-  connect $inst QN [build [lindex $eco(register,$name) 1]]
-  [$inst findITerm SE] connect $scan_enable
-  lappend new_instances $inst
-  lappend new_flops $inst
-}
-
-# Moved readers and endpoints
-foreach {endpoint net} $pin_moves {
-  set pin  [file tail $endpoint]
-  set name [file dirname $endpoint]
-  if {$name eq "port"} {
-    set bterm [$block findBTerm $pin]
-    lappend old_nets [$bterm getNet]
-    dict set touched [[$bterm getNet] getName] 1
-    $bterm connect [database_net $net]
-    continue
-  }
-  set inst [$block findInst [database_name $name]]
+proc register {prefix} {
+  global block
+  set inst [$block findInst [database_name [register_name $prefix]]]
   if {$inst eq "NULL"} {
-    error "instance $name of the patch is missing from the database"
+    error "register $prefix is missing from the database"
   }
-  set iterm [$inst findITerm $pin]
-  if {[$iterm getNet] ne "NULL"} {
-    lappend old_nets [$iterm getNet]
-    dict set touched [[$iterm getNet] getName] 1
-  }
-  $iterm disconnect
-  $iterm connect [database_net $net]
+  return $inst
 }
 
-# Gates that drive nothing any more go, back through their cones
-set removed {}
-set stack [lsort -unique $old_nets]
-while {[llength $stack]} {
-  set net   [lindex $stack end]
-  set stack [lrange $stack 0 end-1]
-  if {[llength [$net getBTerms]]} continue
-  set driver ""
-  set readers 0
+# The kit's flops have QN only, so every register output is inverted
+proc inverted_output {prefix} {
+  return [[[register $prefix] findITerm QN] getNet]
+}
+
+# The pin that takes a register's next state. Hold buffers in front of D
+# stay in front of it, so the pin is the first buffer's input.
+proc data_input {prefix} {
+  set iterm [[register $prefix] findITerm D]
+  while {1} {
+    set driver [driver_of [$iterm getNet]]
+    if {$driver eq "" || ![is_buffer [$driver getInst]] || [llength [readers_of [$iterm getNet]]] != 1} {
+      return $iterm
+    }
+    set iterm [[$driver getInst] findITerm A]
+  }
+}
+
+proc is_buffer {inst} {
+  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+
+proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } elseif {[$iterm isInputSignal]} {
-      incr readers
+      return $iterm
     }
   }
-  if {$readers || $driver eq "" || [[$driver getMaster] isBlock]
-      || [netlist::is_sequential [[$driver getMaster] getName]]} continue
-  set busy 0
-  foreach iterm [$driver getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} {
-      set busy 1
-    }
-  }
-  if {$busy} continue
-  foreach iterm [$driver getITerms] {
-    set input [$iterm getNet]
-    if {[$iterm isInputSignal] && $input ne "NULL" && [$input getSigType] ni {POWER GROUND}} {
-      lappend stack $input
-    }
-  }
-  lappend removed [$driver getName]
-  odb::dbInst_destroy $driver
-  odb::dbNet_destroy $net
+  return ""
 }
-puts "Patch: [llength $new_instances] cells added, [llength $removed] dead gates removed"
-foreach name $removed {
-  puts "Patch: removed $name"
+
+proc readers_of {net} {
+  set readers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend readers $iterm
+    }
+  }
+  return $readers
 }
+
+# A reader on a scan link: a scan input, or a buffer that feeds scan
+# inputs only
+proc on_scan_link {iterm} {
+  if {[[$iterm getMTerm] getName] eq "SI"} {
+    return 1
+  }
+  set inst [$iterm getInst]
+  if {![is_buffer $inst]} {
+    return 0
+  }
+  set kinds {}
+  foreach reader [readers_of [[$inst findITerm Y] getNet]] {
+    lappend kinds [on_scan_link $reader]
+  }
+  if {1 in $kinds && 0 in $kinds} {
+    error "buffer [$inst getName] feeds scan and functional inputs"
+  }
+  return [expr {1 in $kinds}]
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The database net nearest to a point that carries a leaf's function in
+# the polarity asked, so that a new gate takes a port or the reset from a
+# buffer beside it and not from the root of a long tree. Port nets
+# themselves, and nets that feed scan links only, are left out.
+proc copy_near {key inverted point} {
+  global data block
+  set value [netlist::leaf_value $key]
+  if {$inverted} {
+    set value [expr {$value ^ $netlist::mask}]
+  }
+  lassign $point x y
+  set best {}
+  foreach entry [array names data value,*] {
+    if {$data($entry) != $value} continue
+    set net [$block findNet [string range $entry 6 end]]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+    set driver [driver_of $net]
+    if {$driver eq ""} continue
+    set functional 0
+    foreach reader [readers_of $net] {
+      if {![on_scan_link $reader]} {
+        set functional 1
+      }
+    }
+    if {!$functional} continue
+    lassign [centre [$driver getInst]] driver_x driver_y
+    set gap [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {![llength $best] || $gap < [lindex $best 0]} {
+      set best [list $gap $net]
+    }
+  }
+  if {![llength $best]} {
+    error "no database net carries [expr {$inverted ? "the inverse of " : ""}]$key"
+  }
+  return [lindex $best 1]
+}
+
+proc middle {insts} {
+  set xs {}
+  set ys {}
+  foreach inst $insts {
+    lassign [centre $inst] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+# ----------------------------------------------------------------------------
+# New cells
+# ----------------------------------------------------------------------------
+
+# Each gate and its output net take one name, eco_NAME. Inputs are given
+# as pin and database net, and must cover the master's inputs exactly.
+set new_instances {}
+set touched [dict create]
+
+proc gate {name master inputs} {
+  global block db new_instances
+  set cell ${master}_ASAP7_75t_L
+  if {[lsort [dict keys $inputs]] ne [lsort $netlist::inputs($cell)]} {
+    error "gate eco_$name: $cell has inputs $netlist::inputs($cell), not [dict keys $inputs]"
+  }
+  set inst [odb::dbInst_create $block [$db findMaster $cell] eco_$name]
+  if {$inst eq "NULL"} {
+    error "instance eco_$name exists already"
+  }
+  dict for {pin net} $inputs {
+    [$inst findITerm $pin] connect $net
+  }
+  set output [odb::dbNet_create $block eco_$name]
+  [$inst findITerm [lindex $netlist::outputs($cell) 0]] connect $output
+  lappend new_instances $inst
+  return $output
+}
+
+# Moves a pin to another net, noting both nets for routing
+proc reconnect {iterm net} {
+  global touched
+  dict set touched [[$iterm getNet] getName] 1
+  $iterm disconnect
+  $iterm connect $net
+}
+
+# ----------------------------------------------------------------------------
+# Scrub flag and store flag
+# ----------------------------------------------------------------------------
+
+# wr_scrub is a correction that is not fatal, and wr_store = wr_write |
+# wr_scrub takes the place of wr_write at every reader: the distance 2
+# match, the distance 1 select, the history flag and the bank write
+# enables. The enables can take it there because each is the AND of the
+# held slot and the write decision, and the slot holds wr_valid.
+set write_n       [inverted_output u_dir.wr_write]
+set correctable_n [inverted_output u_dir.event_correctable]
+set fatal_n       [inverted_output u_dir.event_fatal]
+
+set fatal   [gate event_fatal INVx1 [list A $fatal_n]]
+set scrub   [gate wr_scrub NOR2x1 [list A $correctable_n B $fatal]]
+set store_n [gate wr_store_n OA21x2 [list A1 $correctable_n A2 $fatal B $write_n]]
+
+# The scan link from the wr_write flop stays on its output
+set moved_readers 0
+foreach iterm [readers_of $write_n] {
+  if {[$iterm getInst] in $new_instances || [on_scan_link $iterm]} continue
+  reconnect $iterm $store_n
+  incr moved_readers
+}
+puts "Patch: $moved_readers readers of wr_write move to wr_store"
+
+# ----------------------------------------------------------------------------
+# Injection
+# ----------------------------------------------------------------------------
+
+# inject_next takes write | (read_correctable & ~fatal). Both flags are
+# found at the D inputs of the event registers, gated by the synchronous
+# reset there, so the scrub term is ORed into the D input of the
+# inject_applied register (wr_inject) with its own arm and bank match.
+set bank_equal {}
+for {set bit 0} {$bit < 3} {incr bit} {
+  lappend bank_equal [gate inject_bank_equal_$bit XNOR2x1 [list \
+    A [inverted_output "u_dir.upd_bank\[$bit\]"] B [inverted_output "u_error.inject\[[expr {$bit + 1}]\]"]]]
+}
+set correctable_next [[data_input u_dir.event_correctable] getNet]
+set fatal_next       [[data_input u_dir.event_fatal] getNet]
+
+set inject_match [gate inject_scrub_match AND5x1 [list A [lindex $bank_equal 0] B [lindex $bank_equal 1] \
+  C [lindex $bank_equal 2] D [inverted_output u_dir.inject_applied] E $correctable_next]]
+set inject_armed [gate inject_scrub_armed NOR2x1 [list A [inverted_output "u_error.inject\[0\]"] B $fatal_next]]
+
+set inject_input [data_input u_dir.inject_applied]
+reconnect $inject_input [gate inject_next AO21x1 [list A1 $inject_match A2 $inject_armed B [$inject_input getNet]]]
+
+# ----------------------------------------------------------------------------
+# Scrub count
+# ----------------------------------------------------------------------------
+
+# Write pulse of ERR_CLEAR with bit 3 set, from the registers of the
+# write channel: address 0x014, byte 0 strobed, first cycle of the write
+set address_n {}
+for {set bit 0} {$bit < 12} {incr bit} {
+  lappend address_n [inverted_output "u_ctl.reg_write_addr\[$bit\]"]
+}
+set address_high [gate scrub_clear_address_high AND5x1 [list A [lindex $address_n 11] B [lindex $address_n 10] \
+  C [lindex $address_n 9] D [lindex $address_n 8] E [lindex $address_n 7]]]
+set address_low  [gate scrub_clear_address_low AND5x1 [list A [lindex $address_n 6] B [lindex $address_n 5] \
+  C [lindex $address_n 3] D [lindex $address_n 1] E [lindex $address_n 0]]]
+set address_ones [gate scrub_clear_address_ones NOR3x1 [list A [lindex $address_n 4] B [lindex $address_n 2] \
+  C [inverted_output "u_ctl.reg_write_strb\[0\]"]]]
+set write_bit    [gate scrub_clear_write NOR2x1 [list A [inverted_output u_ctl.reg_write] \
+  B [inverted_output "u_ctl.reg_write_data\[3\]"]]]
+set clear [gate scrub_clear AND5x1 [list A $address_high B $address_low C $address_ones D $write_bit \
+  E [inverted_output u_error.write_taken]]]
+
+# Reset from the buffers of its tree nearest to the error log
+set error_log {}
+foreach inst [$block getInsts] {
+  if {[string match u_error.* [$inst getName]]} {
+    lappend error_log $inst
+  }
+}
+set reset_leaf [register_name u_reset_clk.retimed\[3\]]/QN
+set reset   [copy_near $reset_leaf 1 [middle $error_log]]
+set reset_n [copy_near $reset_leaf 0 [middle $error_log]]
+set hold    [gate scrub_count_hold NOR2x1 [list A $reset B $clear]]
+
+# Counter flops, as scan flops of the drive and flavour that synthesis chose
+set scan_enable [[$block findBTerm $scan_enable_port] getNet]
+set new_flops {}
+set count_n   {}
+for {set bit 0} {$bit < 8} {incr bit} {
+  set name [register_name "u_error.scrub_count\[$bit\]"]
+  set master [lindex $eco(register,$name) 0]
+  if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master -> drive flavour]} {
+    error "register $name is a $master, which has no scan twin"
+  }
+  set flop [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour] [database_name $name]]
+  set output [odb::dbNet_create $block eco_scrub_count_n_$bit]
+  [$flop findITerm QN] connect $output
+  [$flop findITerm SE] connect $scan_enable
+  lappend new_instances $flop
+  lappend new_flops $flop
+  lappend count_n $output
+}
+
+# Saturating increment on wr_scrub. carry_n[i] is low when the count
+# steps and bits below i are all ones.
+set ones_low  [gate scrub_count_ones_low OR4x1 [list A [lindex $count_n 0] B [lindex $count_n 1] \
+  C [lindex $count_n 2] D [lindex $count_n 3]]]
+set ones_high [gate scrub_count_ones_high OR4x1 [list A [lindex $count_n 4] B [lindex $count_n 5] \
+  C [lindex $count_n 6] D [lindex $count_n 7]]]
+set full      [gate scrub_count_full NOR2x1 [list A $ones_low B $ones_high]]
+set carry_n   [list [gate scrub_count_carry_n_0 OR3x1 [list A $correctable_n B $fatal C $full]]]
+for {set bit 1} {$bit < 8} {incr bit} {
+  lappend carry_n [gate scrub_count_carry_n_$bit OR2x2 [list A [lindex $carry_n end] B [lindex $count_n [expr {$bit - 1}]]]]
+}
+
+# A clear loads the scrub of its own cycle, so bit 0 takes it then
+for {set bit 0} {$bit < 8} {incr bit} {
+  set sum [gate scrub_count_sum_$bit XOR2x1 [list A [lindex $count_n $bit] B [lindex $carry_n $bit]]]
+  if {$bit == 0} {
+    set next [gate scrub_count_next_$bit AO32x1 [list A1 $reset_n A2 $clear A3 $scrub B1 $hold B2 $sum]]
+  } else {
+    set next [gate scrub_count_next_$bit AND2x2 [list A $hold B $sum]]
+  }
+  [[lindex $new_flops $bit] findITerm D] connect $next
+}
+
+# ----------------------------------------------------------------------------
+# SCRUB_COUNT read
+# ----------------------------------------------------------------------------
+
+# The read data registers load through a mux on clk_ctl, so the term for
+# address 0x01C carries the read enable (axi_arready & axi_arvalid). At
+# that address the base reads 0, so the term is ORed in.
+set read_data {}
+for {set bit 0} {$bit < 8} {incr bit} {
+  lappend read_data [register "u_ctl.axi_rdata\[$bit\]"]
+}
+set address {}
+for {set bit 0} {$bit < 12} {incr bit} {
+  lappend address [copy_near "port/axi_araddr\[$bit\]" 0 [middle $read_data]]
+}
+set read_high  [gate scrub_read_address_high OR5x1 [list A [lindex $address 11] B [lindex $address 10] \
+  C [lindex $address 9] D [lindex $address 8] E [lindex $address 7]]]
+set read_low   [gate scrub_read_address_low OR4x1 [list A [lindex $address 6] B [lindex $address 5] \
+  C [lindex $address 1] D [lindex $address 0]]]
+set read_ones  [gate scrub_read_address_ones NAND3x1 [list A [lindex $address 4] B [lindex $address 3] C [lindex $address 2]]]
+set valid_n    [gate scrub_read_valid_n INVx1 [list A [copy_near port/axi_arvalid 0 [middle $read_data]]]]
+set select_n   [gate scrub_read_select_n OR5x1 [list A $read_high B $read_low C $read_ones \
+  D [inverted_output u_ctl.axi_arready] E $valid_n]]
+
+for {set bit 0} {$bit < 8} {incr bit} {
+  set term  [gate scrub_read_term_$bit NOR2x1 [list A $select_n B [lindex $count_n $bit]]]
+  set input [data_input "u_ctl.axi_rdata\[$bit\]"]
+  reconnect $input [gate scrub_read_$bit OR2x2 [list A [$input getNet] B $term]]
+}
+
+global_connect
+puts "Patch: [llength $new_instances] cells added, [llength $new_flops] of them flops"
 
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 
+# Fill is taken out for legalization and put back afterwards where no new
+# cell stands, under its own name, so that the base fill stays as it was.
+set fill {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    lappend fill [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] \
+      [[$inst getBBox] xMax]]
+  }
+}
 remove_fillers
 
-# Each new cell starts at the centre of the placed cells it connects to.
-# A few passes let cells that meet only new cells follow their neighbours.
+# Each new cell starts between the cells it connects to: the driver of
+# each base net it reads, and the readers of its output. Cells that meet
+# only new cells follow their neighbours in later passes.
 set placed [dict create]
-for {set pass 0} {$pass < 4} {incr pass} {
+for {set pass 0} {$pass < 6} {incr pass} {
   foreach inst $new_instances {
-    set xs {}
-    set ys {}
+    set points {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || $net eq $scan_enable} continue
-      foreach other [$net getITerms] {
-        set neighbour [$other getInst]
-        if {$neighbour eq $inst} continue
-        if {[lsearch -exact $new_instances $neighbour] >= 0 && ![dict exists $placed $neighbour]} continue
-        lassign [$neighbour getLocation] x y
-        lappend xs $x
-        lappend ys $y
+      if {[$iterm isOutputSignal]} {
+        set others [lmap reader [readers_of $net] {$reader getInst}]
+      } else {
+        set others [list [[driver_of $net] getInst]]
+      }
+      set others [lmap other $others {
+        if {$other in $new_instances && ![dict exists $placed $other]} continue
+        set other
+      }]
+      if {[llength $others]} {
+        lappend points [middle $others]
       }
     }
-    if {![llength $xs]} continue
+    if {![llength $points]} continue
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
     $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
     $inst setPlacementStatus PLACED
     dict set placed $inst 1
@@ -609,29 +493,31 @@ foreach inst $new_instances {
   }
 }
 
-# Every other cell is locked while the new ones are legalized
-set locked {}
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before $inst [$inst getLocation]
-  if {[lsearch -exact $new_instances $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
+# Every other cell is locked while new cells are legalized
 set moved 0
-dict for {inst location} $before {
-  if {[lsearch -exact $new_instances $inst] < 0 && [$inst getLocation] ne $location} {
-    incr moved
+proc legalize {cells} {
+  global block moved
+  set locked {}
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    if {$inst in $cells} continue
+    dict set before $inst [$inst getLocation]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  dict for {inst location} $before {
+    if {[$inst getLocation] ne $location} {
+      incr moved
+    }
   }
 }
-puts "Patch: [llength $new_instances] cells added, $moved base cells moved"
+legalize $new_instances
 
 # ----------------------------------------------------------------------------
 # Clock leaves
@@ -653,7 +539,7 @@ foreach flop $new_flops {
     set name [string range $key 9 end]
     if {[lindex $eco($key) 2] ne $clock} continue
     set register [$block findInst [database_name $name]]
-    if {$register eq "NULL" || [lsearch -exact $new_flops $register] >= 0} continue
+    if {$register eq "NULL" || $register in $new_flops} continue
     set gap [distance $flop $register]
     if {![llength $best] || $gap < [lindex $best 0]} {
       set best [list $gap $register]
@@ -665,42 +551,95 @@ foreach flop $new_flops {
   set leaf [[[lindex $best 1] findITerm CLK] getNet]
   [$flop findITerm CLK] connect $leaf
   dict set leaves $flop $leaf
+  dict set touched [$leaf getName] 1
   puts [format "Patch: %s joins clock leaf %s beside %s, %.1f um apart" [$flop getName] [$leaf getName] \
     [[lindex $best 1] getName] [ord::dbu_to_microns [lindex $best 0]]]
 }
 
-# A new flop must see its leaf's edge within the spread of the leaf's
-# other sinks, at the slow corner with placement parasitics.
+# ----------------------------------------------------------------------------
+# Timing
+# ----------------------------------------------------------------------------
+
+# Slow and fast corners with placement parasitics, the clock wires
+# estimated on M5 as in the clock tree stage
+set fast_libs [string map {_SS_ _FF_} $slow_libs]
+foreach lib $fast_libs {
+  if {$lib ni $slow_libs} {
+    read_liberty $lib
+  }
+}
 define_scene slow -liberty $slow_libs
+define_scene fast -liberty $fast_libs
 set ::clock_tree_built 1
 read_constraints $func_sdc
 set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+
+proc worst_path {through kind scene} {
+  return [lindex [find_timing_paths -through [get_pins $through] -path_delay $kind -scenes $scene] 0]
+}
 
 proc arrival {pin} {
   set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
   return [expr {[dict get [lindex [dict values $times] 0] slow] * 1e12}]
 }
 
+# Arrival at each new flop against the other sinks of its leaf
 sta::find_timing
-set outside 0
 dict for {flop leaf} $leaves {
   set times {}
   foreach iterm [$leaf getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getInst] ne $flop && [lsearch -exact $new_flops [$iterm getInst]] < 0} {
+    if {[$iterm isInputSignal] && [$iterm getInst] ni $new_flops} {
       lappend times [arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
     }
   }
-  set time [arrival [get_pins [$flop getName]/CLK]]
-  set low  [tcl::mathfunc::min {*}$times]
-  set high [tcl::mathfunc::max {*}$times]
-  puts [format "Patch: %s clocked at %.1f ps, leaf %s from %.1f to %.1f ps" [$flop getName] $time [$leaf getName] $low $high]
-  if {$time < $low - 1.0 || $time > $high + 1.0} {
-    incr outside
-  }
+  puts [format "Patch: %s clocked at %.1f ps, leaf %s from %.1f to %.1f ps" [$flop getName] \
+    [arrival [get_pins [$flop getName]/CLK]] [$leaf getName] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
 }
-if {$outside} {
-  error "$outside new flops lie outside the arrival spread of their clock leaves"
+
+# Two terms of the change start at clk_ctl registers and ports, whose
+# tree reaches its registers about 135 ps before the clk leaves at the
+# fast corner: the ERR_CLEAR pulse into the scrub count and the
+# SCRUB_COUNT read select. Each is delayed by hold buffers, as the base
+# has them on its own such paths, until paths through it meet hold at
+# the fast corner.
+foreach name {scrub_clear scrub_read_select_n} {
+  set source [$block findNet eco_$name]
+  set count  0
+  while {[get_property [worst_path eco_$name/Y min fast] slack] < 0} {
+    if {$count == 8} {
+      error "eco_$name misses hold at the fast corner after $count hold buffers"
+    }
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] eco_${name}_hold_$count]
+    set output [odb::dbNet_create $block eco_${name}_hold_$count]
+    foreach reader [readers_of $source] {
+      reconnect $reader $output
+    }
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation {*}[[[driver_of $source] getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+    legalize [list $buffer]
+    lappend new_instances $buffer
+    set source $output
+    incr count
+    estimate_parasitics -placement
+  }
+  puts "Patch: eco_$name takes $count hold buffers"
+}
+
+foreach {kind scene} {max slow min fast} {
+  set path [worst_path eco_*/Y $kind $scene]
+  puts [format "Patch: worst %s slack at the %s corner through the new cells %.1f ps at %s" $kind $scene \
+    [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+}
+report_checks -through [get_pins eco_*/Y] -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 \
+  -fields {slew cap fanout} > $report/timing.rpt
+report_checks -through [get_pins eco_*/Y] -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 \
+  >> $report/timing.rpt
+if {[get_property [worst_path eco_*/Y min fast] slack] < 0} {
+  error "paths through the new cells miss hold at the fast corner"
 }
 
 # ----------------------------------------------------------------------------
@@ -754,8 +693,7 @@ foreach flop $new_flops {
   } else {
     set next [[$block findInst [lindex $names [expr {$position + 1}]]] findITerm SI]
     [$flop findITerm SI] connect [$next getNet]
-    $next disconnect
-    $next connect $output
+    reconnect $next $output
   }
   dict set chains $index [list $clock [linsert $names [expr {$position + 1}] [$flop getName]]]
   puts [format "Patch: %s joins chain %d after %s, now %d flops" [$flop getName] $index \
@@ -770,6 +708,89 @@ dict for {index chain} [lsort -integer -stride 2 -index 0 $chains] {
 close $file
 
 # ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+# Fill goes back where no new cell stands
+set rows [dict create]
+foreach inst $new_instances {
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set fill_removed {}
+set fill_kept    0
+foreach cell $fill {
+  lassign $cell name master x y orient right
+  set covered 0
+  if {[dict exists $rows $y]} {
+    foreach span [dict get $rows $y] {
+      if {$x < [lindex $span 1] && $right > [lindex $span 0]} {
+        set covered 1
+      }
+    }
+  }
+  if {$covered} {
+    lappend fill_removed $name
+    continue
+  }
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr fill_kept
+}
+global_connect
+check_placement -verbose
+puts "Patch: [llength $new_instances] cells added, $moved base cells moved, [llength $fill_removed] fill cells under new cells removed, $fill_kept put back"
+
+# ----------------------------------------------------------------------------
+# Signature check
+# ----------------------------------------------------------------------------
+
+# The patched database must compute the patched netlist's function at
+# every register, macro input and output port. Only endpoints that
+# differed before the patch, outside the change, may still differ.
+netlist::read_database_netlist patched $aliases
+netlist::sort_gates patched
+netlist::simulate patched
+
+set wrong   {}
+set differs {}
+foreach key [lsort [array names eco endpoint,*]] {
+  set endpoint [string range $key 9 end]
+  if {[string match port/scan_out* $endpoint]} continue
+  if {![info exists patched($key)] || $eco(value,$eco($key)) != $patched(value,$patched($key))} {
+    if {$endpoint in $foreign} {
+      lappend differs $endpoint
+    } else {
+      lappend wrong $endpoint
+    }
+  }
+}
+foreach key [array names patched endpoint,*] {
+  set endpoint [string range $key 9 end]
+  if {[info exists eco($key)]} continue
+  if {$endpoint in $foreign} {
+    lappend differs $endpoint
+  } else {
+    lappend wrong $endpoint
+  }
+}
+puts "Check: [llength $targets] changed endpoints, [llength $wrong] wrong after the patch,\
+  [llength $differs] of the [llength $foreign] that differed before the patch still differ"
+
+# The patterns seldom reach the two register decodes of the change
+set clear_patterns [netlist::ones $patched(value,eco_scrub_clear)]
+set read_patterns  [netlist::ones [expr {$patched(value,eco_scrub_read_select_n) ^ $netlist::mask}]]
+puts "Check: of $netlist::width patterns, $clear_patterns clear the scrub count and $read_patterns read it"
+foreach endpoint $wrong {
+  puts "Check: wrong $endpoint"
+}
+if {[llength $wrong]} {
+  error "[llength $wrong] endpoints of the patched database differ from the patched netlist"
+}
+
+# ----------------------------------------------------------------------------
 # Database and lists
 # ----------------------------------------------------------------------------
 
@@ -777,7 +798,7 @@ set file [open $report/cells.txt w]
 foreach inst $new_instances {
   puts $file "added [$inst getName] [[$inst getMaster] getName]"
 }
-foreach name $removed {
+foreach name $fill_removed {
   puts $file "removed $name"
 }
 close $file
@@ -798,4 +819,15 @@ foreach name [lsort [dict keys $touched]] {
 }
 close $file
 
+# The patched nets lose their wires and are routed afresh. The DEF is the
+# start of that routing.
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+puts "Patch: cells added [llength $new_instances], moved $moved, removed [llength $fill_removed] (fill)"
 write_db $report/patch.odb
+write_def $report/patch.def
