@@ -29,7 +29,7 @@ module emmett_dir_tb;
   localparam int CLEAR_CYCLES  = 256;
   localparam int COUNT_LIMIT   = 255;
   localparam int NEVER         = 1 << 30;
-  localparam int SWEEP_ROUNDS  = 96;
+  localparam int SWEEP_ROUNDS  = 128;
 
   // Entry edge and first normal edge of each reset, counted in rising edges of the domain's clock after its
   // pin falls or rises
@@ -279,6 +279,15 @@ module emmett_dir_tb;
   plan_t       plan [$];
   int          planned_pick [$];
   stream_checker scoreboard;
+
+  // Pick order sweep. Entry e is the (e % WINDOW_DEPTH)-th request of port e / WINDOW_DEPTH to enter an empty
+  // window, and pair [i][j] is entry i picked while entry j is the next oldest.
+  localparam int ENTRIES     = PORTS * WINDOW_DEPTH;
+  localparam int ENTRY_PAIRS = ENTRIES * (PORTS - 1) * WINDOW_DEPTH;
+  localparam int PAIR_GAIN   = 50;
+
+  logic        pair_checked [ENTRIES][ENTRIES];
+  logic        pair_planned [ENTRIES][ENTRIES];
 
   // ==========================================================================
   // Reporting and random numbers
@@ -2104,12 +2113,38 @@ module emmett_dir_tb;
   // Test: age order
   // ==========================================================================
 
+  function automatic logic pair_open(int older, int younger);
+    return !pair_checked[older][younger] && !pair_planned[older][younger];
+  endfunction
+
+  // Open pairs that the next entry of a port rules out for the rest of a round: every pair that needs another
+  // port's entry just ahead of it, and every pair that needs another port to send first and follow it
+  function automatic int pairs_lost(int port, int rank[PORTS], logic sending[PORTS]);
+    int next;
+    int lost;
+    next = port * WINDOW_DEPTH + rank[port];
+    lost = 0;
+    for (int other = 0; other < PORTS; other++) begin
+      if (other == port || !sending[other])
+        continue;
+      for (int k = rank[other]; k < WINDOW_DEPTH; k++)
+        if (pair_open(other * WINDOW_DEPTH + k, next))
+          lost++;
+      for (int k = rank[other] + 1; k < WINDOW_DEPTH; k++)
+        if (pair_open(next, other * WINDOW_DEPTH + k))
+          lost++;
+    end
+    return lost;
+  endfunction
+
   // A stalled egress port holds the ordering while the windows of six other ports fill in a known order. The
   // banks follow that order, so no entry is ever blocked, and the picks must follow age exactly: arrival, and
   // port number within a cycle. Every such request has the same home, whose port then shows the order.
   // Feeders still in their port's queue enter its window later, and so are younger than all of them.
   // Later rounds send one request a cycle and choose each next port so that the k-th entry of one port and the
-  // m-th of another, taken from empty windows, contend as the two oldest in an order not yet seen.
+  // m-th of another, taken from empty windows, contend as the two oldest in an order not yet seen. A port is
+  // chosen for that gain less the open pairs its entry would rule out, since a greedy choice alone never makes
+  // one port run far ahead of another. The sweep ends when every pair has been picked in order.
   task automatic test_age_order();
     int          stalled_port;
     int          feeder;
@@ -2131,16 +2166,22 @@ module emmett_dir_tb;
     int          feeders;
     int          window_feeders;
     int          feeder_tags [$];
-    logic        covered [PORTS * WINDOW_DEPTH][PORTS * WINDOW_DEPTH];
     int          rank [PORTS];
+    logic        sending [PORTS];
     int          entry [$];
+    int          round_pairs [$];
     int          pairs;
+    int          rounds;
     set_links(8, 100);
     bring_up();
     set = 0;
-    foreach (covered[i, j])
-      covered[i][j] = 1'b0;
-    for (int round = 0; round < 8 + SWEEP_ROUNDS; round++) begin
+    foreach (pair_checked[i, j]) begin
+      pair_checked[i][j] = 1'b0;
+      pair_planned[i][j] = 1'b0;
+    end
+    pairs = 0;
+    rounds = 0;
+    for (int round = 0; round < 8 + SWEEP_ROUNDS && (round < 8 || pairs < ENTRY_PAIRS); round++) begin
       stalled_port = round % 8;
       feeder = (round + 1) % 8;
       if (round >= 8)
@@ -2173,11 +2214,14 @@ module emmett_dir_tb;
       first_bank = (picked + window_feeders) % 8;
 
       // Arrivals of up to seven requests on each of the six other ports, sometimes two in one cycle
-      for (int p = 0; p < PORTS; p++)
-        left[p] = p == stalled_port || p == feeder ? 0 : WINDOW_DEPTH;
+      for (int p = 0; p < PORTS; p++) begin
+        sending[p] = p != stalled_port && p != feeder;
+        left[p] = sending[p] ? WINDOW_DEPTH : 0;
+      end
       arrival_cycle.delete();
       arrival_port.delete();
       entry.delete();
+      round_pairs.delete();
       at = cycle + 2;
       for (int p = 0; p < PORTS; p++)
         rank[p] = 0;
@@ -2200,10 +2244,9 @@ module emmett_dir_tb;
             candidate = (start + offset) % 8;
             if (left[candidate] == 0)
               continue;
-            score = left[candidate];
-            if (k > 0 && candidate != arrival_port[k - 1]
-                && !covered[entry[k - 1]][candidate * WINDOW_DEPTH + rank[candidate]])
-              score += 100;
+            score = -pairs_lost(candidate, rank, sending);
+            if (k > 0 && candidate != arrival_port[k - 1] && pair_open(entry[k - 1], candidate * WINDOW_DEPTH + rank[candidate]))
+              score += PAIR_GAIN;
             if (port < 0 || score > best_score) begin
               port = candidate;
               best_score = score;
@@ -2213,14 +2256,15 @@ module emmett_dir_tb;
         left[port]--;
         entry.push_back(port * WINDOW_DEPTH + rank[port]);
         rank[port]++;
+        if (round >= 8 && k > 0 && port != arrival_port[k - 1]) begin
+          pair_planned[entry[k - 1]][entry[k]] = 1'b1;
+          round_pairs.push_back(entry[k - 1] * ENTRIES + entry[k]);
+        end
         arrival_cycle.push_back(at);
         arrival_port.push_back(port);
         if (round >= 8 || below(10) < 7)
           at++;
       end
-      for (int k = 1; k < entry.size(); k++)
-        if (round >= 8 && arrival_port[k] != arrival_port[k - 1])
-          covered[entry[k - 1]][entry[k]] = 1'b1;
 
       // Age order is by cycle, then port. A port drawn twice for one cycle sends the second a cycle later.
       for (int i = 0; i < arrival_cycle.size(); i++)
@@ -2281,13 +2325,27 @@ module emmett_dir_tb;
             break;
           end
       end
+
+      // Pairs count once the round's order is seen
+      foreach (round_pairs[k]) begin
+        int older;
+        int younger;
+        older = round_pairs[k] / ENTRIES;
+        younger = round_pairs[k] % ENTRIES;
+        pair_planned[older][younger] = 1'b0;
+        if (observed == expected && !pair_checked[older][younger]) begin
+          pair_checked[older][younger] = 1'b1;
+          pairs++;
+        end
+      end
+      if (round >= 8)
+        rounds++;
     end
-    pairs = 0;
-    foreach (covered[i, j])
-      if (covered[i][j])
-        pairs++;
-    $display("NOTE cycle %0d: %0d of %0d ordered pairs of entries of different ports contended in the sweep", cycle, pairs,
-             PORTS * WINDOW_DEPTH * (PORTS - 1) * WINDOW_DEPTH);
+    $display("NOTE cycle %0d: %0d of %0d ordered pairs of entries of different ports contended in %0d sweep rounds", cycle,
+             pairs, ENTRY_PAIRS, rounds);
+    if (pairs < ENTRY_PAIRS)
+      error($sformatf("the sweep left %0d of %0d ordered pairs of entries of different ports without a contended pick",
+                      ENTRY_PAIRS - pairs, ENTRY_PAIRS));
     check_epoch(1'b1, -1, 1'b1);
   endtask
 
