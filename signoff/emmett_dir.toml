@@ -90,3 +90,15 @@ names  = ["axi_wdata[31]", "axi_wdata[30]", "axi_wdata[29]", "axi_wdata[28]", "a
           "axi_wdata[25]", "axi_wdata[24]", "axi_wdata[23]", "axi_wdata[22]", "axi_wdata[21]", "axi_wdata[20]",
           "axi_wdata[19]", "axi_wstrb[3]"]
 reason = "no writable register bit lies above bit 18, so these write data bits and the top byte's strobe are ignored"
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+
+# Lookups ordered after a fatal one reach the multicast after the fatal flag
+# is set, so this gate silences them while their credits still return. The
+# bench must then find each of them ordered and not fatal in the model
+# (interface datasheet, section 4.5).
+[[fault]]
+patch = "tests/cases/fatal_followers_silent.patch"
+fails = "bench:run/test=errors"

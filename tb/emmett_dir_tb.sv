@@ -278,6 +278,7 @@ module emmett_dir_tb;
 
   plan_t       plan [$];
   int          planned_pick [$];
+  int          planned_port [$];
   stream_checker scoreboard;
 
   // Pick order sweep. Entry e is the (e % WINDOW_DEPTH)-th request of port e / WINDOW_DEPTH to enter an empty
@@ -960,6 +961,9 @@ module emmett_dir_tb;
     end
     tags.delete();
     planned_pick = pick;
+    planned_port.delete();
+    foreach (plan[i])
+      planned_port.push_back(plan[i].port);
     foreach (plan[i])
       tags.push_back(send(plan[i].port, plan[i].opcode, plan[i].address, base + plan[i].offset, pick[i],
                           plan[i].inject, plan[i].inject_way, plan[i].inject_double));
@@ -1679,7 +1683,8 @@ module emmett_dir_tb;
   // Double-bit error: a lookup marks the way, hits to good ways are served, a miss in the set stops the hub.
   // Seven requests to other banks follow the miss one a cycle, and in some rounds a second miss in the marked
   // set. The stop may come one to six picks after the miss. Every request picked before the last served one
-  // was ordered, so the model must explain it, and the second miss then sends nothing.
+  // was ordered, so the model must explain it, and the second miss then sends nothing. So was every follower
+  // whose credit came back, because a credit is returned only for a request that leaves its window.
   task automatic errors_uncorrectable(int miss_offset, int hits[$], int set, logic first_reader = 1'b1, int reserved_offset = -1,
                                       logic second_miss = 1'b0);
     logic [39:0] a;
@@ -1695,6 +1700,9 @@ module emmett_dir_tb;
     int          late [$];
     int          follower_ports [$];
     int          last_served;
+    int          credits_before [PORTS];
+    int          left_window [PORTS];
+    int          ordered_by_credit;
     a = line_address(1, 4, set);
     b = line_address(2, 4, set);
     c = line_address(6, 4, set);
@@ -1723,9 +1731,13 @@ module emmett_dir_tb;
       plan_add(0, GET_M, line_address(3, 4, set), miss_offset + 1);
       follower_ports.push_back(0);
     end
+    for (int p = 0; p < PORTS; p++)
+      credits_before[p] = credits_received[p];
     launch(tags);
     picks = planned_pick;
     step(40);
+    for (int p = 0; p < PORTS; p++)
+      left_window[p] = credits_received[p] - credits_before[p];
     fatal_id = id_of(0, tags[fatal_index]);
     expect_register(REG_STATUS, 32'h2, 32'h7, "STATUS fatal");
     expect_register(REG_FLAGS, 32'h2, 32'h2, "ERR_FLAGS uncorrectable");
@@ -1749,7 +1761,25 @@ module emmett_dir_tb;
       else if (id >= 0 && picks[k] > last_served && picks[k] < picks[fatal_index] + 6)
         scoreboard.records[id].unsure = 1'b1;
     end
-    $display("NOTE cycle %0d: last request served %0d picks after the fatal request", cycle, last_served - picks[fatal_index]);
+
+    // Credits name the requests that left their windows after the fatal one, each port's requests in their
+    // planned order
+    ordered_by_credit = 0;
+    for (int k = fatal_index + 1; k < tags.size(); k++) begin
+      int ahead;
+      id = id_of(planned_port[k], tags[k]);
+      ahead = 0;
+      foreach (picks[j])
+        if (planned_port[j] == planned_port[k] && picks[j] < picks[k])
+          ahead++;
+      if (id >= 0 && picks[k] > picks[fatal_index] && ahead < left_window[planned_port[k]]) begin
+        scoreboard.records[id].ordered = 1'b1;
+        scoreboard.records[id].unsure = 1'b0;
+        ordered_by_credit++;
+      end
+    end
+    $display("NOTE cycle %0d: last request served %0d picks after the fatal request, %0d ordered after it by their credits",
+             cycle, last_served - picks[fatal_index], ordered_by_credit);
 
     // Stopped: no request leaves a window, no credit returns
     pulses = credit_pulses;
