@@ -59,6 +59,16 @@ On the frozen RTL, the bench (11 runs), mutants (30 of 30), coverage (lines
 (111 of 111), the scan shift (65 of 65) and `signoff --early` pass. Its
 clock tree stage (run r07) stopped on the port register check below.
 
+The bench's pick order sweep (`+test=age_order`) picks every one of the
+2,744 ordered pairs of window entries of different ports while the other
+entry of the pair is the next oldest, in 108 rounds, and fails if a pair is
+left. A request ordered after a fatal one is known by its returned credit
+and must complete by the reference model. The `[[fault]]` entry of
+`signoff/emmett_dir.toml` silences those requests, and the `errors` run
+fails on it. These results come from `signoff run signoff/emmett_dir.toml
+--only lock,design,bench,coverage,mutants` and `--only faults` at commit
+9a144bb, where the longest bench run (`age_order`) took 1.1 s.
+
 The open items are these, the first two also in `signoff/pending`:
 
 - Setup at the slow corner misses by up to 112 ps on 563 endpoints, 524 of
@@ -77,10 +87,6 @@ The open items are these, the first two also in `signoff/pending`:
 - Global routing needs 27 extra iterations for overflow in the central band
   and the west side strip, and detailed routing took 3 hours 8 minutes
   (run r06).
-- The bench's pair sweep of the pick order covers 1,179 of the 2,744 pairs
-  of window entries of different ports.
-- The bench check that requests ordered just after a fatal one complete by
-  the reference model has not been seen to fail on a faulty design.
 - A marked directory way that takes one more bit flip can decode as
   correctable and lose its mark, a limit of the SEC-DED code.
 - The change order (scrub on correction) and its ECO are not started.
