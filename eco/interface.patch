@@ -65,7 +65,7 @@
  
  Error events are taken once for each request, when it is looked up.
  
-@@ -633,8 +643,23 @@
+@@ -633,8 +643,25 @@
  correctable. A fatal request counts an uncorrectable event, also when it
  takes its set from the bypass.
  
@@ -83,7 +83,9 @@
 +7.2). They read no SRAM data and count neither a correctable event nor a
 +scrub write-back. Four requests to a set with a single-bit error, ordered in
 +consecutive cycles, therefore count one correctable event and one scrub
-+write-back, and so does any spacing of the four.
++write-back, and so does any spacing of the four, as long as none of them is
++fatal. A fatal request counts its correctable event but writes nothing, so
++the next request to the set reads the error again, counts it and scrubs it.
 +
 +A write to ERR_CLEAR or ERR_FLAGS acts in one ``clk`` cycle. An event or a
 +scrub write-back in the same cycle as a clear is counted after the clear, so
@@ -91,7 +93,7 @@
  
  6.2 Error injection
  -------------------
-@@ -646,6 +671,8 @@
+@@ -646,6 +673,8 @@
  is set. The arm bit then clears. Directory clear writes are not affected.
  Requests that take the set from the pipeline's bypass (section 7.2) see it as
  it was before the flip, and requests that read the bank later see the flip.
@@ -100,7 +102,7 @@
  Flipping one bit gives a correctable error, and two different bits an
  uncorrectable one. A flip in a way that is already marked gives more than two
  bit errors, which the code does not detect reliably, so its outcome is not
-@@ -693,11 +720,18 @@
+@@ -693,11 +722,18 @@
  -----------------------
  
  A request reads its set one cycle after it is ordered. Four cycles after

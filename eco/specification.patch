@@ -63,7 +63,7 @@
  
  A way that decodes as uncorrectable is marked. A marked way never hits, and
  the mark travels with the set through UPD and the bypass. Whenever the set is
-@@ -505,34 +511,49 @@
+@@ -505,34 +511,50 @@
  window also raises the sustained rate, since an entry whose bank is blocked
  holds up fewer younger requests.
  
@@ -105,10 +105,11 @@
 -  it takes the scrubbed set and counts no correction.
 +  scrub stores the corrected ways with good check bits and a marked way with
 +  two check bits inverted.
-+- The correction flag of each lookup is carried to WR. The scrub flag is a
-+  correction with no state change and no fatal stop, decided in UPD and
-+  registered in WR beside the write flag. One flag drives the gates of all
-+  eight channels, because only the bank that holds the slot has it open.
++- The correction flag of each lookup is carried to WR. The scrub flag is the
++  correctable event of a lookup that is not fatal, formed in WR from the two
++  event registers that the base already has, whether or not the set also
++  changes. One flag drives the gates of all eight channels, because only the
++  bank that holds the slot has it open.
 +- A scrub counts as a write for the bypass. The distance 1 select in UPD, the
 +  distance 2 match in COR and the history flag for distance 3 take the OR of
 +  the write and scrub flags, so a younger lookup that overlaps a scrub takes
