@@ -156,3 +156,86 @@ integration notes.
        bypass.
      - +test=errors, lookups to a corrected set at pick distances 1 to 3 and
        6, pipeline model
+
+Change order review
+===================
+
+The change order (scrub on correction) was reviewed as built in the scrub
+revision, against the statement of work and through its datasheet,
+specification and RTL. The table below gives each case that broke it, in
+the form of the table above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R3-1
+     - Socket 1 sends GetS X, which socket 2 holds in S, to a set with one
+       flipped bit. The set changes, and the RTL writes it back as a scrub
+       and adds one to SCRUB_COUNT, as interface 6.1 states. Specification 9
+       defines the scrub flag as a correction with no state change,
+       registered in WR, so it is low for this request. In the RTL the flag
+       is the AND of the registered correctable and fatal events of the
+       lookup in WR, and no flop of its own.
+     - minor
+     - Specification 9 to define the scrub flag as the correctable event of
+       a lookup that is not fatal, formed in WR from the two event flops.
+     - Unit simulation of the scrub revision (not kept), and +test=errors
+       on the scrub revision with a GetS that adds a sharer, once that run
+       checks SCRUB_COUNT
+   * - R3-2
+     - Way 0 of a set has one flipped bit and way 1 is marked. A GetS miss
+       is fatal, and three GetS hits on way 0 follow at pick distances 1, 2
+       and 3. The fatal request writes nothing, so the next one reads the
+       SRAM, counts the error again and scrubs. ERR_COUNT reads 2
+       correctable, SCRUB_COUNT 1, where interface 6.1 says four requests
+       count one correctable event at any spacing.
+     - minor
+     - Interface 6.1 to state the example for requests none of which is
+       fatal, and that a fatal request counts its correctable event but
+       leaves the error for the next request to count and scrub.
+     - Unit simulation of the scrub revision (not kept), and +test=errors
+       on the scrub revision with a fatal miss followed by hits at pick
+       distances 1 to 3
+
+No fault was found in these cases: a flipped bit in a set that does not
+change (written with ``ce_in`` and ``we_in`` high at the held slot's bank
+and set, and read back without error), lookups to a flipped set at pick
+distances 1, 2, 3 and 5 (one correctable event and one scrub, distance 4
+being blocked), a correctable and a marked way in one set with a hit (mark
+kept) and with a miss (fatal, nothing written), an armed injection meeting a
+scrub, a clear of SCRUB_COUNT in the cycle of a scrub (reads 1), saturation
+at 255, a ``clk`` reset alone and a ``clk_ctl`` reset alone in mid-traffic
+with an access in the first cycle after each, the directory clear after a
+reset, the bank write slot rules, the pick and UPD loops and the cell and
+flop count. All were worked through the RTL cycle by cycle. The cases up to
+saturation were also run in a unit simulation of ``dir_pipeline``, the
+eight bank slices and ``error_log`` that is not kept in the repository. The
+bench's ``resets`` run passes on the scrub revision, though it does not read
+SCRUB_COUNT, and its ``errors`` run fails 9 checks that expect the base
+revision's counts.
+
+The figures below come from OpenSTA on the synthesized netlists of both
+revisions at the slow corner, with ideal clocks and no wire parasitics, and
+from a count of their cells. The change puts an inverter and an AO21 gate in
+place of one NOR2 between ``wr_write`` and the bypass select, one gate level
+more, and adds a loop from ``event_fatal`` through the bypass select back to
+itself. The ECO stage on the frozen database is not written, so the limit of
+250 cells added or moved and the clock leaves and scan chains of the new
+flops have not been checked on it.
+
+=======================================  ==========  ==========
+Figure (synthesized netlist, SS)         Base        Scrub
+=======================================  ==========  ==========
+``wr_write`` to itself                   374.2 ps    381.6 ps
+Longest path from ``wr_write``           425.5 ps    418.4 ps
+``event_fatal`` to itself                no path     300.7 ps
+Pick loop to ``pick_set``                431.6 ps    431.3 ps
+Standard cells                           49,381      49,437
+Flip-flops, synchronizers included       14,462      14,470
+=======================================  ==========  ==========
