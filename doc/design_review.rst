@@ -183,8 +183,9 @@ the form of the table above.
        is the AND of the registered correctable and fatal events of the
        lookup in WR, and no flop of its own.
      - minor
-     - Specification 9 to define the scrub flag as the correctable event of
-       a lookup that is not fatal, formed in WR from the two event flops.
+     - Specification section 9 of the scrub revision now defines the scrub
+       flag as the correctable event of a lookup that is not fatal, formed in
+       WR from the two event flops.
      - Unit simulation of the scrub revision (not kept), and +test=errors
        on the scrub revision with a GetS that adds a sharer, once that run
        checks SCRUB_COUNT
@@ -196,9 +197,10 @@ the form of the table above.
        correctable, SCRUB_COUNT 1, where interface 6.1 says four requests
        count one correctable event at any spacing.
      - minor
-     - Interface 6.1 to state the example for requests none of which is
-       fatal, and that a fatal request counts its correctable event but
-       leaves the error for the next request to count and scrub.
+     - Interface section 6.1 of the scrub revision now states the example
+       for requests none of which is fatal, and that a fatal request counts
+       its correctable event but leaves the error for the next request to
+       count and scrub.
      - Unit simulation of the scrub revision (not kept), and +test=errors
        on the scrub revision with a fatal miss followed by hits at pick
        distances 1 to 3
