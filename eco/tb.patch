@@ -408,7 +408,27 @@
          error($sformatf("unchanged lookup and GetM %0d picks later: correctable count %0d to %0d", distances[k], count_start[7:0], count_end[7:0]));
      end
    endtask
-@@ -2325,6 +2403,322 @@
+@@ -1834,7 +1912,9 @@
+         drain();
+         if (r > 0)
+           expect_register(REG_COUNT, r > 256 ? 32'h4000 : 32'h40, 32'hFFFF, $sformatf("counts after sweep round %0d", r));
+-        axi_write(REG_CLEAR, 32'h3);
++        if (SCRUB && r > 0)
++          expect_register(REG_SCRUB, r > 256 ? 32'h0 : 32'h40, '1, $sformatf("SCRUB_COUNT after sweep round %0d", r));
++        axi_write(REG_CLEAR, SCRUB ? 32'hB : 32'h3);
+       end
+       bank = r % 8;
+       way = r % 4;
+@@ -1850,6 +1930,8 @@
+     end
+     drain();
+     expect_register(REG_COUNT, 32'h4000, 32'hFFFF, "counts after the double-bit rounds");
++    if (SCRUB)
++      expect_register(REG_SCRUB, 32'h0, '1, "SCRUB_COUNT after the double-bit rounds");
+     expect_register(REG_STATUS, 32'h0, 32'h7, "STATUS after the sweep");
+   endtask
+ 
+@@ -2325,6 +2407,325 @@
    endtask
  
    // ==========================================================================
@@ -433,9 +453,10 @@
 +    go(2, GET_S, x, 1'b1, 0, 1'b0);
 +  endtask
 +
-+  // One flip in the way of a shared line on every bank, each in a different field. A lookup that changes
-+  // nothing writes the corrected set back, the next read finds no error, and the GetM after it shows the
-+  // sharers that the corrected way holds.
++  // One flip in the way of a shared line on every bank, each in a different field. The lookup that reads it
++  // writes the corrected set back and counts once, whether it changes nothing (a GetS of a sharer, a put of an
++  // absent line, a reserved opcode) or adds a sharer. The next read finds no error, and the GetM after it
++  // shows the sharers that the corrected way holds.
 +  task automatic scrub_single();
 +    int          bits [BANKS];
 +    logic [39:0] x;
@@ -446,11 +467,13 @@
 +      read_counts(corrected, written);
 +      flipped_line(x, (b + 5) % 8, b, 10 + b, bits[b]);
 +      expect_counts(corrected, written, 0, 0, $sformatf("bank %0d, flip written", b));
-+      if (b % 2 == 0)
-+        go(2, GET_S, x);
-+      else
-+        go(2, PUT_S, line_address(0, b, 10 + b));
-+      expect_counts(corrected, written, 1, 1, $sformatf("bank %0d, flip read by a lookup that changes nothing", b));
++      case (b % 4)
++        0: go(2, GET_S, x);
++        1: go(2, PUT_S, line_address(0, b, 10 + b));
++        2: go(2, 4'd9, line_address(0, b, 10 + b));
++        default: go(3, GET_S, x);
++      endcase
++      expect_counts(corrected, written, 1, 1, $sformatf("bank %0d, flip read by request kind %0d", b, b % 4));
 +      go(1, GET_S, x);
 +      expect_counts(corrected, written, 1, 1, $sformatf("bank %0d, read after the write-back", b));
 +      go(4, GET_M, x);
@@ -731,7 +754,7 @@
    // Main
    // ==========================================================================
  
-@@ -2434,6 +2828,7 @@
+@@ -2434,6 +2835,7 @@
        "resets":       test_resets();
        "queues_full":  test_queues_full();
        "age_order":    test_age_order();
