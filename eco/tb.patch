@@ -428,7 +428,7 @@
      expect_register(REG_STATUS, 32'h0, 32'h7, "STATUS after the sweep");
    endtask
  
-@@ -2325,6 +2407,325 @@
+@@ -2325,6 +2407,338 @@
    endtask
  
    // ==========================================================================
@@ -704,6 +704,7 @@
 +    logic [31:0] corrected;
 +    logic [31:0] written;
 +    int          tag;
++    int          tags [$];
 +    a = line_address(1, 4, 70);
 +    b = line_address(2, 4, 70);
 +    c = line_address(6, 4, 70);
@@ -721,13 +722,25 @@
 +    go(5, PUT_S, a);
 +    expect_register(REG_COUNT, corrected + 32'h0201, 32'hFFFF, "read after a write-back beside a marked way, ERR_COUNT");
 +    expect_register(REG_SCRUB, written + 32'h1, '1, "read after a write-back beside a marked way, SCRUB_COUNT");
++
++    // A lookup that changes nothing and corrects nothing writes nothing, so the lookup one to three picks later
++    // reads the marked way from the SRAM again
++    for (int distance = 1; distance <= 3; distance++) begin
++      plan_add(5, PUT_S, a, 0);
++      plan_add(5, PUT_S, a, distance);
++      launch(tags);
++      step(30);
++      expect_register(REG_COUNT, corrected + 32'h0201 + 32'h0200 * distance, 32'hFFFF,
++                      $sformatf("two lookups beside a marked way %0d picks apart, neither writing", distance));
++    end
++    expect_register(REG_SCRUB, written + 32'h1, '1, "lookups beside a marked way that write nothing, SCRUB_COUNT");
 +    axi_write(REG_INJECT, inject_word(4, 1, 20, 0, 1'b0));
 +    go(5, GET_M, b, 1'b1, 1, 1'b0);
 +    expect_register(REG_STATUS, 32'h0, 32'h7, "STATUS before the miss");
 +    tag = send(0, GET_S, c, cycle + 2, cycle + 4);
 +    step(20);
 +    expect_register(REG_STATUS, 32'h2, 32'h7, "STATUS after a lookup of the marked way's line");
-+    expect_register(REG_COUNT, corrected + 32'h0402, 32'hFFFF, "fatal lookup beside a single-bit error, ERR_COUNT");
++    expect_register(REG_COUNT, corrected + 32'h0A02, 32'hFFFF, "fatal lookup beside a single-bit error, ERR_COUNT");
 +    expect_register(REG_SCRUB, written + 32'h1, '1, "fatal lookup beside a single-bit error, SCRUB_COUNT");
 +    check_epoch(1'b1, id_of(0, tag), 1'b1);
 +  endtask
@@ -754,7 +767,7 @@
    // Main
    // ==========================================================================
  
-@@ -2434,6 +2835,7 @@
+@@ -2434,6 +2848,7 @@
        "resets":       test_resets();
        "queues_full":  test_queues_full();
        "age_order":    test_age_order();
