@@ -285,7 +285,7 @@
      axi_write(REG_INJECT, inject_word(2, 1, 40, 0, 1'b0));
      go(4, GET_S, y, 1'b1, 1, 1'b0);
      plan_add(0, PUT_S, z, 0);
-@@ -1589,63 +1650,79 @@
+@@ -1589,9 +1650,28 @@
      plan_add(3, GET_S, y, 0);
      launch(tags);
      step(30);
@@ -293,7 +293,6 @@
 +    expect_register(REG_COUNT, SCRUB ? 32'h2 : 32'h7, 32'hFFFFFF, "four overlapping lookups, none writing before the last");
    endtask
  
-   // Correctable errors in consecutive cycles, a clear among them, and saturation
 +  // Puts from sockets that hold nothing, eight a cycle. In the base revision they all read the flipped lines.
 +  // In the scrub revision the first read of a set corrects it, so each put reads a set of its own, flipped
 +  // beforehand by flip_puts.
@@ -313,9 +312,10 @@
 +          void'(send(p, PUT_S, line[(p + 4) % 8], cycle + 1));
 +  endfunction
 +
+   // Correctable errors in consecutive cycles, a clear among them, and saturation
    task automatic errors_consecutive();
      logic [39:0] line [BANKS];
-     logic [39:0] clean;
+@@ -1599,53 +1679,50 @@
      logic [31:0] value;
      int          first;
      int          accept;
