@@ -428,7 +428,7 @@
      expect_register(REG_STATUS, 32'h0, 32'h7, "STATUS after the sweep");
    endtask
  
-@@ -2325,6 +2407,338 @@
+@@ -2325,6 +2407,343 @@
    endtask
  
    // ==========================================================================
@@ -551,7 +551,12 @@
 +    expect_register(REG_SCRUB, 32'd255, '1, "SCRUB_COUNT saturated");
 +    expect_register(REG_COUNT, 32'd255, 32'hFF, "correctable count saturated by write-backs");
 +
-+    // Clears of the other counts, a write to SCRUB_COUNT and a clear without its byte strobe change nothing
++    // Clears of the other counts, a write to SCRUB_COUNT, a clear without its byte strobe and a clear at an
++    // unused address with address bit 11 set change nothing
++    axi_write(REG_CLEAR | 12'h800, 32'hF);
++    expect_register(REG_SCRUB, 32'd255, '1, "SCRUB_COUNT after a clear at an unused address");
++    expect_register(REG_COUNT, 32'd255, 32'hFF, "correctable count after a clear at an unused address");
++    expect_register(REG_SCRUB | 12'h800, 32'h0, '1, "unused address above SCRUB_COUNT");
 +    axi_write(REG_CLEAR, 32'h7);
 +    expect_register(REG_COUNT, 32'h0, 32'hFFFFFF, "ERR_COUNT cleared beside a saturated SCRUB_COUNT");
 +    expect_register(REG_SCRUB, 32'd255, '1, "SCRUB_COUNT after clearing ERR_COUNT");
@@ -767,7 +772,7 @@
    // Main
    // ==========================================================================
  
-@@ -2434,6 +2848,7 @@
+@@ -2434,6 +2853,7 @@
        "resets":       test_resets();
        "queues_full":  test_queues_full();
        "age_order":    test_age_order();
