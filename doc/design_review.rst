@@ -86,8 +86,9 @@ integration notes.
      - ``ce_in`` is formed from the read select and the output of the write
        enable gate, and the write address follows the held slot
        (specification 9).
-     - +test=errors on the change-order revision, with a scrubbed set read
-       back without error
+     - +test=scrub on the scrub revision (part scrub_single: a flip in each
+       bank is scrubbed and the next read finds no error), and +test=errors
+       there
    * - DR-8
      - A socket leaves reset a cycle before the hub and returns its initial
        egress credits into a counter still in reset, so they are lost.
@@ -186,9 +187,8 @@ the form of the table above.
      - Specification section 9 of the scrub revision now defines the scrub
        flag as the correctable event of a lookup that is not fatal, formed in
        WR from the two event flops.
-     - Unit simulation of the scrub revision (not kept), and +test=errors
-       on the scrub revision with a GetS that adds a sharer, once that run
-       checks SCRUB_COUNT
+     - +test=scrub on the scrub revision (part scrub_single: a GetS that
+       adds a sharer to a flipped set counts one write-back)
    * - R3-2
      - Way 0 of a set has one flipped bit and way 1 is marked. A GetS miss
        is fatal, and three GetS hits on way 0 follow at pick distances 1, 2
@@ -201,9 +201,9 @@ the form of the table above.
        for requests none of which is fatal, and that a fatal request counts
        its correctable event but leaves the error for the next request to
        count and scrub.
-     - Unit simulation of the scrub revision (not kept), and +test=errors
-       on the scrub revision with a fatal miss followed by hits at pick
-       distances 1 to 3
+     - +test=scrub on the scrub revision (part scrub_uncorrectable: a fatal
+       lookup with a single-bit error in another way writes nothing and
+       counts no write-back)
 
 No fault was found in these cases: a flipped bit in a set that does not
 change (written with ``ce_in`` and ``we_in`` high at the held slot's bank

@@ -18,11 +18,11 @@ $(ECO_SRC)/inputs.sha256: FORCE
 # which is where signoff and the bench run.
 $(ECO_SRC)/design.json: $(ECO_SRC)/inputs.sha256
 	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/models $(ECO_SRC)/tb $(ECO_SRC)/doc $@
-	cp -r rtl models tb doc $(ECO_SRC)/
+	cp -r rtl models tb doc design.json $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do \
 	  patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch; \
 	done
-	sed -E 's#"(rtl|models|tb|doc)/#"$(ECO_SRC)/\1/#g' design.json > $@
+	sed -E -i 's#"(rtl|models|tb|doc)/#"$(ECO_SRC)/\1/#g' $@
 
 .PHONY: eco-src
 eco-src: $(ECO_SRC)/design.json

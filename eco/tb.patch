@@ -152,7 +152,7 @@
  
    // ==========================================================================
    // Pins and design
-@@ -830,6 +832,10 @@
+@@ -840,6 +842,10 @@
        address[39:32] = random32();
        address[31:0] = random32();
      end
@@ -163,7 +163,7 @@
      void'(send(port, opcode, address, after));
    endfunction
  
-@@ -987,6 +993,54 @@
+@@ -1000,6 +1006,54 @@
      return {13'b0, double_bit, 6'(second_bit), 6'(first_bit), 2'(way), 3'(bank), 1'b1};
    endfunction
  
@@ -218,7 +218,7 @@
    // ==========================================================================
    // Resets
    // ==========================================================================
-@@ -1125,6 +1179,12 @@
+@@ -1138,6 +1192,12 @@
          check_count("protocol", value[23:16], summary.protocol_low, summary.protocol_high);
          check_count("uncorrectable", value[15:8], summary.uncorrectable_low, summary.uncorrectable_high);
          check_count("correctable", value[7:0], summary.correctable_low, summary.correctable_high);
@@ -231,7 +231,7 @@
          axi_read(REG_FLAGS, value);
          check_flag("protocol", value[2], summary.protocol_low, summary.protocol_high);
          check_flag("uncorrectable", value[1], summary.uncorrectable_low, summary.uncorrectable_high);
-@@ -1142,13 +1202,13 @@
+@@ -1155,13 +1215,13 @@
        error($sformatf("ERR_FLAGS %s reads %0d, the model gives %0d to %0d events", what, value, low, high));
    endfunction
  
@@ -247,7 +247,7 @@
    endfunction
  
    // ==========================================================================
-@@ -1531,12 +1591,12 @@
+@@ -1544,12 +1604,12 @@
      expect_register(REG_CLEAR, 32'h0, '1, "ERR_CLEAR");
      expect_register(REG_ADDR, 32'h0, 32'h37FF, "ERR_ADDR");
      expect_register(REG_INJECT, 32'h0, 32'h7FFFF, "INJECT");
@@ -263,7 +263,7 @@
  
      // Byte strobes on INJECT, with the arm bit left clear
      axi_write(REG_INJECT, 32'h0007_FFFE, 4'b0010);
-@@ -1566,7 +1626,7 @@
+@@ -1579,7 +1639,7 @@
      expect_register(REG_INJECT, 32'h0, 32'h1, "INJECT arm after the injection");
      go(2, GET_S, x);
      go(1, GET_S, x);
@@ -272,7 +272,7 @@
      expect_register(REG_FLAGS, 32'h1, 32'h7, "ERR_FLAGS correctable");
      expect_register(REG_ADDR, {18'b0, 2'd1, 1'b0, 3'd2, 8'd10}, 32'h37FF, "ERR_ADDR correctable");
  
-@@ -1578,9 +1638,10 @@
+@@ -1591,9 +1651,10 @@
      launch(tags);
      step(30);
      go(1, GET_S, x);
@@ -285,7 +285,7 @@
      axi_write(REG_INJECT, inject_word(2, 1, 40, 0, 1'b0));
      go(4, GET_S, y, 1'b1, 1, 1'b0);
      plan_add(0, PUT_S, z, 0);
-@@ -1589,9 +1650,28 @@
+@@ -1602,9 +1663,28 @@
      plan_add(3, GET_S, y, 0);
      launch(tags);
      step(30);
@@ -315,7 +315,7 @@
    // Correctable errors in consecutive cycles, a clear among them, and saturation
    task automatic errors_consecutive();
      logic [39:0] line [BANKS];
-@@ -1599,53 +1679,50 @@
+@@ -1612,53 +1692,50 @@
      logic [31:0] value;
      int          first;
      int          accept;
@@ -389,7 +389,7 @@
      drain();
      expect_register(REG_COUNT, 32'd255, 32'hFF, "correctable count saturated");
  
-@@ -1787,7 +1864,8 @@
+@@ -1826,7 +1903,8 @@
                            double_bit + 1, distances[k], count_start, count_end));
        end
  
@@ -399,7 +399,7 @@
      foreach (distances[k]) begin
        if (distances[k] > 3)
          continue;
-@@ -1801,7 +1879,7 @@
+@@ -1840,7 +1918,7 @@
        launch(tags);
        step(30);
        axi_read(REG_COUNT, count_end);
@@ -408,7 +408,7 @@
          error($sformatf("unchanged lookup and GetM %0d picks later: correctable count %0d to %0d", distances[k], count_start[7:0], count_end[7:0]));
      end
    endtask
-@@ -1834,7 +1912,9 @@
+@@ -1873,7 +1951,9 @@
          drain();
          if (r > 0)
            expect_register(REG_COUNT, r > 256 ? 32'h4000 : 32'h40, 32'hFFFF, $sformatf("counts after sweep round %0d", r));
@@ -419,7 +419,7 @@
        end
        bank = r % 8;
        way = r % 4;
-@@ -1850,6 +1930,8 @@
+@@ -1889,6 +1969,8 @@
      end
      drain();
      expect_register(REG_COUNT, 32'h4000, 32'hFFFF, "counts after the double-bit rounds");
@@ -428,7 +428,7 @@
      expect_register(REG_STATUS, 32'h0, 32'h7, "STATUS after the sweep");
    endtask
  
-@@ -2325,6 +2407,343 @@
+@@ -2413,6 +2495,343 @@
    endtask
  
    // ==========================================================================
@@ -772,7 +772,7 @@
    // Main
    // ==========================================================================
  
-@@ -2434,6 +2853,7 @@
+@@ -2522,6 +2941,7 @@
        "resets":       test_resets();
        "queues_full":  test_queues_full();
        "age_order":    test_age_order();
