@@ -57,9 +57,15 @@ puts "Clock: [llength $macro_pins] macro clock pins taken off clk"
 # Clock trees
 # ----------------------------------------------------------------------------
 
+# With the builder's default spacing the register tree had twelve buffer
+# levels, 141 ps between its earliest and latest register at SS, and the
+# side edge port registers up to 38 ps after the mean (run r08). Clusters
+# of up to 30 registers within 60 um, buffers 100 um apart and branch
+# buffers 50 um from the branch point gave 76 ps and 20 ps.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 100 -branching_point_buffers_distance 50 -repair_clock_nets
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -124,6 +130,7 @@ set clk_mean [mean_clock_arrival clk slow]
 # hop gets a relay beside the tree buffer that it hangs on, so that its
 # wire loads no register's clock.
 set macro_lead    60.0
+set lead_window   {35.0 85.0}
 set relay_buffer  BUFx12_ASAP7_75t_L
 set pin_buffer    BUFx8_ASAP7_75t_L
 set short_hop     25.0
@@ -324,10 +331,13 @@ foreach corner {slow fast} {
   dict for {macro pins} $macros {
     set pin   [get_pins [$macro getName]/[[[lindex $pins 0] getMTerm] getName]]
     set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-    lappend leads [expr {$mean_time - [dict get [lindex [dict values $times] 0] $corner] * 1e12}]
+    set lead [expr {$mean_time - [dict get [lindex [dict values $times] 0] $corner] * 1e12}]
+    lappend leads $lead
+    puts [format "Clock: %s, %s %.1f ps ahead" $corner [$macro getName] $lead]
   }
   puts [format "Clock: %s, clk registers %.1f ps on average, macros %.1f to %.1f ps ahead" \
     $corner $mean_time [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
+  dict set lead_range $corner [list [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
 }
 
 # Registers that meet the given ports
@@ -404,6 +414,11 @@ foreach corner {slow fast} {
 puts [format "Clock: side edge port registers within %.1f ps of the mean arrival" $worst_side]
 if {$worst_side > 30.0} {
   error "side edge port registers lie up to $worst_side ps from the mean arrival, over 30 ps"
+}
+
+lassign [dict get $lead_range slow] earliest latest
+if {$earliest < [lindex $lead_window 0] || $latest > [lindex $lead_window 1]} {
+  error "macros are clocked $earliest to $latest ps ahead at SS, outside $lead_window ps"
 }
 
 # ----------------------------------------------------------------------------

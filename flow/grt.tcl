@@ -26,13 +26,9 @@ file mkdir $report
 # Global route
 # ----------------------------------------------------------------------------
 
-# Share of each layer's tracks held back from the global router
-set_global_routing_layer_adjustment M2 0.30
-set_global_routing_layer_adjustment M3 0.25
-set_global_routing_layer_adjustment M4 0.20
-set_global_routing_layer_adjustment M5 0.20
-set_global_routing_layer_adjustment M6 0.15
-set_global_routing_layer_adjustment M7 0.15
+foreach {layer share} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $share
+}
 
 pin_access
 

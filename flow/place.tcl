@@ -25,7 +25,31 @@ unset_case_analysis [get_ports $scan_enable_port]
 repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_L/H
 repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_L/L
 
-global_placement -timing_driven -density $placement_density
+# Target density from the cell area against the core outside the macros
+# and their halos
+set core_area  [expr {[[$block getCoreArea] area] / pow([$block getDbUnitsPerMicron], 2)}]
+set cell_area  0.0
+set fixed_area 0.0
+foreach inst [$block getInsts] {
+  set box    [$inst getBBox]
+  set margin [expr {[[$inst getMaster] isBlock] ? 2 * $macro_halo : 0.0}]
+  set area   [expr {([ord::dbu_to_microns [$box getDX]] + $margin) * ([ord::dbu_to_microns [$box getDY]] + $margin)}]
+  if {[$inst isFixed]} {
+    set fixed_area [expr {$fixed_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set placed_share [expr {$cell_area * $cell_growth / ($core_area - $fixed_area)}]
+set density      [expr {$placed_share / (1.0 - $routing_reserve)}]
+puts [format "Place: cells %.0f um2 in %.0f um2 free, %.1f%% once repaired, target density %.3f" \
+  $cell_area [expr {$core_area - $fixed_area}] [expr {100 * $placed_share}] $density]
+
+# Routability mode inflates cells where the router's estimate overflows
+foreach {layer share} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $share
+}
+global_placement -timing_driven -routability_driven -density $density
 
 # ----------------------------------------------------------------------------
 # Scan chains

@@ -88,9 +88,19 @@ set reserved_layer   M7
 set reserved_tracks  32
 set reserved_period  96
 
+# Share of each layer's tracks held back from the global router, read by
+# the routability mode of placement too
+set layer_adjustments  {M2 0.30 M3 0.25 M4 0.20 M5 0.20 M6 0.15 M7 0.15}
+
 # Utilization that placement may reach, with scan and repair buffers
 set placed_utilization_limit  0.60
-set placement_density         0.60
+
+# The clock trees, hold buffers and repairs add about a fifth to the placed
+# cell area (run r06). Placement spreads the cells to that final share of
+# the free area with a quarter of each bin kept for routing, so the logic
+# of the central band does not pile up under the bank read buses.
+set cell_growth      1.20
+set routing_reserve  0.25
 
 # ----------------------------------------------------------------------------
 # Scan
