@@ -445,6 +445,41 @@ rooted in the central band, between both side edges and both bank rows, so
 that the port registers of the two edges are balanced (section 7). The
 macros' clock pins join the register tree after it is built.
 
+6.4 Clock tree
+--------------
+
+The ``clk`` register tree is built with clusters of up to 30 registers
+within 60 um and buffers 100 um apart. The builder's default spacing gave
+twelve buffer levels and 141 ps between the earliest and latest register at
+SS, with the port registers of the north-east corner 38 ps after the mean.
+The ``clk_ctl`` tree is delayed at its root by a chain of buffers to the
+mean arrival of the ``clk`` registers.
+
+The macros' clock pins join the register tree after it is built, each
+through a buffer beside the macro, so that every macro is clocked a set
+lead L ahead of the mean register arrival. The SRAM views give a setup and
+a hold time of 50 ps and a clock-to-output delay of 218 ps at every corner,
+each taken with the 10% derate of a typical-only view. The lead is derived
+from three paths at a period T of 1,000 ps and the uncertainties of
+section 5.1.
+
+================  ================================================  ==============================
+Path              Condition                                         With L = 60 ps at SS
+================  ================================================  ==============================
+Register to SRAM  register delay <= T - 30 - 55 - L                 855 ps for write data
+SRAM to register  read delay <= T - 30 - t(setup) - 240 + L         about 760 ps for read data
+SRAM hold, FF     L(FF) + t(clock to Q) + wire >= 55 + 10           met by the clock, no buffers
+================  ================================================  ==============================
+
+The fast corner's insertion delay is about 0.6 times the slow one's (277
+against 459 ps in run r08), so a lead of 60 ps at SS is about 36 ps at FF.
+Together with a register's clock-to-output delay that meets the SRAMs'
+hold time by the clock, so the hold repair does not put delay buffers on
+the macro inputs. Every macro must lie between 35 and 85 ps ahead at SS at
+the end of the clock tree stage. Below 35 ps the hold repair buffers the
+macro inputs, and above 85 ps the bank write data, which starts at the WR
+registers and fans out to all eight banks, has less than 830 ps.
+
 7. Budgets
 ==========
 

@@ -17,6 +17,10 @@ file mkdir $report
 # Detailed route
 # ----------------------------------------------------------------------------
 
+# Detailed routing takes most of the flow's time, so it runs on 12 threads.
+# Its peak memory was 36 GB on 8 threads (run r06).
+set_thread_count 12
+
 # The guides of the global routes are kept in the database
 detailed_route -output_drc $report/drc.rpt -output_maze $report/maze.log -verbose 1
 
