@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# backend.mk    Clock tree, routing and final views of EMMETT-DIR
+# backend.mk    Clock tree, routing, repair and final views of EMMETT-DIR
 # ----------------------------------------------------------------------------
 
 # ----------------------------------------------------------------------------
@@ -29,22 +29,33 @@ $(BUILD)/route/route.odb: $(BUILD)/route/inputs.sha256
 	$(stage)
 
 # ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+$(BUILD)/repair/inputs.sha256: $(BUILD)/route/route.odb FORCE
+	$(call hash,$< flow/repair.tcl $(STAGE_SCRIPTS) constraints/func.sdc)
+
+$(BUILD)/repair/repair.odb: $(BUILD)/repair/inputs.sha256
+	$(stage)
+
+# ----------------------------------------------------------------------------
 # Final views
 # ----------------------------------------------------------------------------
 
 # final.tcl also writes the DEF, the netlist, the GDS and the picture
-$(BUILD)/final/inputs.sha256: $(BUILD)/route/route.odb FORCE
+$(BUILD)/final/inputs.sha256: $(BUILD)/repair/repair.odb FORCE
 	$(call hash,$< flow/final.tcl $(STAGE_SCRIPTS) constraints/func.sdc)
 
 $(BUILD)/final/final.odb: $(BUILD)/final/inputs.sha256
 	rm -f $(@D)/final.gds
 	$(stage)
 
-.PHONY: cts grt route final
-cts:   $(BUILD)/cts/cts.odb
-grt:   $(BUILD)/grt/grt.odb
-route: $(BUILD)/route/route.odb
-final: $(BUILD)/final/final.odb
+.PHONY: cts grt route repair final
+cts:    $(BUILD)/cts/cts.odb
+grt:    $(BUILD)/grt/grt.odb
+route:  $(BUILD)/route/route.odb
+repair: $(BUILD)/repair/repair.odb
+final:  $(BUILD)/final/final.odb
 
 # ----------------------------------------------------------------------------
 # Hand-off views
