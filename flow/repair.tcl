@@ -36,9 +36,10 @@ foreach {cut ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2} {
 }
 define_process_corner -ext_model_index 0 X
 
-# The resizer estimates the nets that it changes from placement. Every
-# other net keeps the parasitics extracted from its routed wires, which
-# the SPEF read over the estimates gives it.
+# The resizer estimates the nets that it changes from placement, since the
+# global routes kept in the routed database do not reach every pin of some
+# nets (RSZ-0074). Every other net keeps the parasitics extracted from its
+# routed wires, which the SPEF read over the estimates gives it.
 proc extract_routes {} {
   global platform report block
 
@@ -305,7 +306,17 @@ for {set round 1} {$round <= $rounds && ![clean $result]} {incr round} {
     }
   }
   puts "Repair: round $round changed [llength $changed] nets, wires of $destroyed destroyed"
+
+  # The global router also takes up nets that cross its congested cells,
+  # and their wires go too
   global_route -end_incremental -resistance_aware
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+      incr unrouted
+    }
+  }
+  puts "Repair: round $round leaves $unrouted nets to the detailed router"
 
   route_changes $round
 
