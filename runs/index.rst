@@ -15,7 +15,9 @@ the count of the sign-off deck and the router together. Area is the
 standard-cell and macro area over the core. From r06 on, the figures come
 from the sign-off report with extracted parasitics, and ``runs/signoff.csv``
 holds the main figures of the last run with ``--record``, as the command
-wrote them.
+wrote them. The figures of r08 are the repair stage's own, taken before its
+detailed routing, with extracted parasitics for the routed nets and
+placement estimates for the nets that it changed.
 
 =====  =========  ==============  ========  ========  =========  ==========  =====  ==========  =========================
 Run    Commit     Stage           WNS ps    TNS ps    Hold ps    Overflow    DRC    Area um2    Record
@@ -27,4 +29,5 @@ r04    b27b9f5    global route    n/a       0         n/a        0           n/a
 r05    7e58d60    detailed route  n/a       0         n/a        0           n/a    n/a         r05_detailed_route.rst
 r06    5948101    sign-off        -112.0    -17,000   -10.2      0           0      37,318      r06_first_gds.rst
 r07    1d8eb89    clock tree      +10.4     0         +10.0      n/a         n/a    n/a         r07_frozen_clock_tree.rst
+r08    e2a2ece    timing repair   +14.3     0         +7.1       n/a         n/a    n/a         r08_timing_eco.rst
 =====  =========  ==============  ========  ========  =========  ==========  =====  ==========  =========================

@@ -64,8 +64,11 @@ The open items are these, the first two also in `signoff/pending`:
 - Setup at the slow corner misses by up to 112 ps on 563 endpoints, 524 of
   them the bank macros' write data inputs. The macros are clocked up to
   131 ps ahead of the registers there, against a planned lead of 60 ps, and
-  the write data paths carry slews of up to 270 ps (run r06). No timing ECO
-  stage exists yet.
+  the write data paths carry slews of up to 270 ps (run r06). The timing
+  repair stage on the routed database (`flow/repair.tcl`) met setup and
+  hold on that database by estimate, but its detailed routing of the
+  changes was stopped at 33 GB of memory, so no repaired database exists
+  yet (run r08).
 - Hold misses on 9 endpoints at the fast corner, by 10 ps at worst, on scan
   inputs fed from the `scan_in` ports (run r06).
 - The hold repair after the first clock tree inserted 15,349 buffers,
@@ -137,7 +140,7 @@ Icarus Verilog, KLayout, and the Debian package `rumur` for `make model`.
 |---|---|
 | `make ci` | The test command: lock, design, bench, coverage and mutants by `signoff`, the four-state simulation, the flow through placement with its checks, `signoff --early` on the placed database |
 | `make` | The flow through the hand-off views: GDS, DEF, netlist and SPEF in `build/emmett_dir/final`, Liberty for SS, TT and FF and the abstract LEF in `build/emmett_dir/views` |
-| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `final`, `views` | The flow up to the named stage, each stage restarting from the saved database of the one before when its inputs' content has changed |
+| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `repair`, `final`, `views` | The flow up to the named stage, each stage restarting from the saved database of the one before when its inputs' content has changed |
 | `make signoff` | The flow, the full `signoff run`, and the project's own checks (four-state, scan shift on the final netlist, floorplan, M7 and SLVT checks on the placed and final databases); about seven hours on 8 threads, of which detailed routing took 3 hours 8 minutes in run r06 |
 | `make model` | Both Murphi models (outside CI, about three minutes) |
 | `make fourstate`, `scan-shift`, `scan-shift-final`, `check-floorplan`, `check-final` | The project's own checks one at a time |
