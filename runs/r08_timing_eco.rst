@@ -27,7 +27,7 @@ slack of -144.7 ps against the sign-off's -112.0 ps. The clock tree of r06
 named each macro clock relay's output net after the relay, and the SPEF
 reader takes such a net's internal nodes for pins of the instance::
 
-   [WARNING STA-1652] .../explore.spef line 501859, pin u_bank_1.bank_macro_clock_relay:8 not found.
+   [WARNING STA-1652] build/emmett_dir/repair/repair.spef line 365629, pin u_bank_6.bank_macro_clock_relay:16 not found.
 
 The 21 relay nets then timed with no wire, so each macro was clocked about
 30 ps earlier still. The final stage of r06 had renamed these nets, and
