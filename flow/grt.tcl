@@ -46,16 +46,19 @@ report_checks -path_delay min -scenes fast -format slack_only
 # Repair on the global routes
 # ----------------------------------------------------------------------------
 
-repair_design
+# This is the last repair that may add or resize cells, because the stage
+# after detailed routing only swaps threshold flavours. Its margins cover
+# the step to extracted wires: slew missed the limit on 98 pins at sign-off
+# after a repair without margin (run r06), and hold from the ports reads 4
+# to 7 ps better in a session with both corners than at sign-off (run r08).
+repair_design -slew_margin 15 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -resistance_aware
 
-# Setup takes no margin here, because global routes read slower than the
-# routed wires.
 estimate_parasitics -global_routing
-repair_timing -setup
-repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+repair_timing -setup -setup_margin 10
+repair_timing -hold -setup_margin 10 -hold_margin 12 -max_buffer_percent 40
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -resistance_aware -congestion_report_file $report/congestion_repair.rpt

@@ -130,118 +130,6 @@ proc clean {values} {
 }
 
 # ----------------------------------------------------------------------------
-# Changes
-# ----------------------------------------------------------------------------
-
-# Master, location and orientation of every cell, and the pins of every
-# net, to find what a round changed
-proc snapshot {} {
-  global block
-  set cells [dict create]
-  foreach inst [$block getInsts] {
-    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  }
-  set nets [dict create]
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set pins {}
-    foreach iterm [$net getITerms] {
-      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-    foreach bterm [$net getBTerms] {
-      lappend pins [$bterm getName]
-    }
-    dict set nets [$net getName] [lsort $pins]
-  }
-  return [list $cells $nets]
-}
-
-# Nets whose pins changed, or whose cells were added, resized or moved
-proc changed_nets {before} {
-  global block
-  lassign $before cells nets
-  lassign [snapshot] cells_now nets_now
-  set moved [dict create]
-  dict for {name cell} $cells_now {
-    if {![dict exists $cells $name] || [dict get $cells $name] ne $cell} {
-      dict set moved $name 1
-    }
-  }
-  set changed {}
-  dict for {name pins} $nets_now {
-    set touched [expr {![dict exists $nets $name] || [dict get $nets $name] ne $pins}]
-    foreach pin $pins {
-      if {$touched} break
-      set touched [dict exists $moved [lindex [split $pin /] 0]]
-    }
-    if {$touched} {
-      lappend changed [$block findNet $name]
-    }
-  }
-  return $changed
-}
-
-# Cells added, resized and removed since a snapshot
-proc cell_changes {before} {
-  global block
-  set cells [lindex $before 0]
-  set added   0
-  set resized 0
-  set kept    0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $cells $name]} {
-      incr added
-      continue
-    }
-    incr kept
-    if {[lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} {
-      incr resized
-    }
-  }
-  return [list $added $resized [expr {[dict size $cells] - $kept}]]
-}
-
-# ----------------------------------------------------------------------------
-# Routing of the changes
-# ----------------------------------------------------------------------------
-
-# The router can stop on a pin of a net that the round did not touch, when
-# a new or moved neighbour leaves the net's old wire without an access
-# point (DRT-1231). That net's wires are destroyed and the route is run
-# again, a few times at most.
-proc route_changes {round} {
-  global report block
-  set attempts 4
-  for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {
-      detailed_route -output_drc $report/drc.rpt -verbose 1
-    } reason]
-    set log [utl::teeStringEnd]
-    if {!$failed} {
-      return
-    }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-    if {![llength $pins]} {
-      error "detailed routing of round $round failed: $reason"
-    }
-    foreach {match pin} $pins {
-      set term [$block findITerm $pin]
-      if {$term eq "NULL" || [$term getNet] eq "NULL"} {
-        error "detailed routing of round $round stopped on $pin, which has no net to reroute"
-      }
-      set net [$term getNet]
-      puts "Repair: $pin has no access point, wires of [$net getName] destroyed"
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
-  error "detailed routing of round $round still finds pins without access after $attempts attempts"
-}
-
-# ----------------------------------------------------------------------------
 # Rounds
 # ----------------------------------------------------------------------------
 
@@ -260,70 +148,82 @@ report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_c
 report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 \
   -fields {slew cap fanout} -digits 1 > $report/hold_input.rpt
 
-# The new nets are estimated from placement, so their margins cover the
-# step to their extracted wires. Hold takes 8 ps because paths from the
-# ports read 4 ps (FF) to 7 ps (SS) better here than at sign-off, which
-# times each corner in a session of its own.
-set rounds       3
-set slew_margin  10
-set cap_margin   10
-set setup_margin 10
-set hold_margin  8
-
-set result $input
-for {set round 1} {$round <= $rounds && ![clean $result]} {incr round} {
-  set before [snapshot]
-  global_route -start_incremental
-
-  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-  repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
-  lassign [cell_changes $before] added resized removed
-  puts "Repair: round $round added $added cells, resized $resized and removed $removed"
-
-  # Cells that the round left alone are locked, so that legalization moves
-  # only the new and resized ones
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists [lindex $before 0] $name]} continue
-    if {[lindex [dict get [lindex $before 0] $name] 0] ne [[$inst getMaster] getName]} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-
-  set changed [changed_nets $before]
-  set destroyed 0
-  foreach net $changed {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr destroyed
-    }
-  }
-  puts "Repair: round $round changed [llength $changed] nets, wires of $destroyed destroyed"
-
-  # The global router also takes up nets that cross its congested cells,
-  # and their wires go too
-  global_route -end_incremental -resistance_aware
-  set unrouted 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
-      incr unrouted
-    }
-  }
-  puts "Repair: round $round leaves $unrouted nets to the detailed router"
-
-  route_changes $round
-
-  extract_routes
-  set result [figures]
-  record "round $round" $result $added $resized
+# Only threshold swaps are made here. A cell of another flavour has the
+# same outline and pins, so every routed wire stays valid and the stage
+# needs no detailed routing. A buffer or a larger cell would need the
+# router again, which on this block takes over 30 GB even for a few
+# hundred changed nets (run r08), so hold, slew and the larger repairs are
+# made before detailed routing, with margins (grt.tcl). The resizer's own
+# threshold swap crashes on a routed database (signal 11 in the global
+# router's callback), so the cells on the failing paths are swapped here,
+# one flavour faster at a time: RVT to LVT, LVT to SLVT.
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+
+proc faster_master {inst} {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $name -> stem flavour]} {
+    return ""
+  }
+  set faster [dict get {R L L SL} $flavour]
+  return [[ord::get_db] findMaster $stem$faster]
+}
+
+# Cells on the clock trees keep their flavour, so the trees stay as built
+proc on_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set swap_passes 12
+for {set pass 1} {$pass <= $swap_passes} {incr pass} {
+  set ends [find_timing_paths -path_delay max -scenes slow -slack_max 0 \
+    -group_path_count 5000 -endpoint_path_count 1]
+  if {![llength $ends]} break
+  set chosen [dict create]
+  foreach end $ends {
+    foreach pin [[$end path] pins] {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst eq "NULL" || [dict exists $chosen $inst]} continue
+      if {[[$inst getMaster] isBlock] || [on_clock $inst]} continue
+      set master [faster_master $inst]
+      if {$master ne "NULL" && $master ne ""} {
+        dict set chosen $inst $master
+      }
+    }
+  }
+  if {![dict size $chosen]} break
+  dict for {inst master} $chosen {
+    $inst swapMaster $master
+  }
+  puts [format "Repair: pass %d, %d failing endpoints, %d cells one flavour faster" \
+    $pass [llength $ends] [dict size $chosen]]
+}
+
+set swapped 0
+set added   0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    incr added
+  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    incr swapped
+  }
+}
+if {$added || [llength [$block getInsts]] != [dict size $masters]} {
+  error "the threshold swaps added or removed cells, which the routed wires do not serve"
+}
+puts "Repair: $swapped cells swapped to another threshold flavour"
+
+set result [figures]
+record "threshold swaps" $result 0 $swapped
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -337,12 +237,6 @@ if {$antennas} {
 }
 if {![design_is_routed -verbose]} {
   error "design has unrouted nets after the repair"
-}
-if {$round > 1} {
-  set markers [drt::detailed_route_num_drvs]
-  if {$markers} {
-    error "$markers DRC markers are left after the repair"
-  }
 }
 
 report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 \
@@ -367,7 +261,7 @@ if {[llength $worse]} {
   error "the repair left [join $worse {, }] worse than the routed database"
 }
 if {![clean $result]} {
-  puts "Repair: timing or slew still misses after [expr {$round - 1}] rounds, see $report/repair.rpt"
+  puts "Repair: timing or slew still misses, see $report/repair.rpt"
 }
 
 save_stage repair
