@@ -233,13 +233,47 @@ What failed or was not checked
 - The trial used r06's database, whose RTL predates the freeze. The
   frozen RTL has no routed database yet.
 
+Threshold swaps only
+====================
+
+Because the routing of the changes does not fit beside the main flow, the
+stage was changed (commit ff7a007) to make only threshold swaps. A cell of
+another flavour has the same outline and pins, so the routed wires stay
+valid and no router runs. The resizer's own move for this,
+``repair_timing -sequence vt_swap``, crashed on the routed database, also
+in a session with only the database, the slow corner and placement
+estimates::
+
+   [INFO RSZ-0100] Repair move sequence: VTSwapSpeed
+   Signal 11 received
+    2# grt::GlobalRouter::addDirtyNet(odb::dbNet*) in /usr/local/bin/openroad.bin
+    4# odb::dbInst::swapMaster(odb::dbMaster*) in /usr/local/bin/openroad.bin
+    6# rsz::VTSwapSpeedMove::doMove(sta::Path const*, float) in /usr/local/bin/openroad.bin
+
+A plain ``swapMaster`` on the same database did not crash, so the stage
+swaps the cells itself. Each pass takes every endpoint that misses setup
+at SS, and moves every cell on its worst path that is neither a macro nor
+on a clock net one flavour faster (RVT to LVT, LVT to SLVT). On the r06
+database, with the relay nets renamed as above, two passes gave::
+
+   Repair: input          -112.0   -16999.5    563     -6.5    -16.4      7      -0.8    100      0
+   Repair: pass 1, 563 failing endpoints, 1259 cells one flavour faster
+   Repair: pass 2, 1 failing endpoints, 1 cells one flavour faster
+   Repair: threshold swaps  -17.4      -17.4      1     -6.5    -16.4      7      -0.8     97      0      0     1259
+
+Setup went from -112.0 ps on 563 endpoints to -17.4 ps on one, whose path
+has no cell left to swap. Hold and slew are unchanged, as expected, since
+the swaps add no delay and no buffer. The stage leaves hold, slew and all
+buffering to the repair after global routing, which now takes margins for
+the step to extracted wires (``flow/grt.tcl``). No sign-off was run on
+this database.
+
 Next
 ====
 
-- Route the changed nets in a session where the unchanged nets are held as
-  special nets, so that the router sees them as fixed shapes, and copy
-  the new wires back. Failing that, the stage probably needs about 40 GB
-  and the machine to itself.
+- Should hold or slew need buffers after routing, route the changed nets
+  in a session where the unchanged nets are held as special nets, so that
+  the router sees them as fixed shapes, and copy the new wires back.
 - Set the macro clock lead of the clock tree stage from the write data
   paths, judged with extracted parasitics. The lead came out at 131 ps at
   SS in r06 against the 60 ps aimed at from placement estimates.
