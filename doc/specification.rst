@@ -472,7 +472,7 @@ SRAM hold, FF     L(FF) + t(clock to Q) + wire >= 55 + 10           met by the c
 ================  ================================================  ==============================
 
 The fast corner's insertion delay is about 0.6 times the slow one's (277
-against 459 ps in run r08), so a lead of 60 ps at SS is about 36 ps at FF.
+against 459 ps in run r10), so a lead of 60 ps at SS is about 36 ps at FF.
 Together with a register's clock-to-output delay that meets the SRAMs'
 hold time by the clock, so the hold repair does not put delay buffers on
 the macro inputs. Every macro must lie between 35 and 85 ps ahead at SS at

@@ -59,7 +59,7 @@ puts "Clock: [llength $macro_pins] macro clock pins taken off clk"
 
 # With the builder's default spacing the register tree had twelve buffer
 # levels, 141 ps between its earliest and latest register at SS, and the
-# side edge port registers up to 38 ps after the mean (run r08). Clusters
+# side edge port registers up to 38 ps after the mean (run r10). Clusters
 # of up to 30 registers within 60 um, buffers 100 um apart and branch
 # buffers 50 um from the branch point gave 76 ps and 20 ps.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
