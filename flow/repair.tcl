@@ -1,0 +1,268 @@
+# ----------------------------------------------------------------------------
+# repair.tcl    Timing repair on the routed database
+# ----------------------------------------------------------------------------
+
+source flow/session.tcl
+
+open_stage route
+
+# Fast corner beside the slow one. The macros have one view.
+set fast_libs [string map {_SS_ _FF_} $slow_libs]
+foreach lib $fast_libs {
+  if {$lib ni $slow_libs} {
+    read_liberty $lib
+  }
+}
+define_scene slow -liberty $slow_libs
+define_scene fast -liberty $fast_libs
+
+set ::clock_tree_built 1
+read_constraints $func_sdc
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block  [ord::get_db_block]
+set tech   [ord::get_db_tech]
+set report $build/repair
+file mkdir $report
+
+# ----------------------------------------------------------------------------
+# Extraction
+# ----------------------------------------------------------------------------
+
+# The technology LEF gives the cuts no resistance. The platform's
+# estimates (setRC.tcl) do, in ohms a cut.
+foreach {cut ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2} {
+  [$tech findLayer $cut] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
+
+# The resizer estimates the nets that it changes from placement, since the
+# global routes kept in the routed database do not reach every pin of some
+# nets (RSZ-0074). Every other net keeps the parasitics extracted from its
+# routed wires, which the SPEF read over the estimates gives it.
+proc extract_routes {} {
+  global platform report block
+
+  estimate_parasitics -placement
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $report/repair.spef
+  foreach scene {slow fast} {
+    read_spef -corner $scene $report/repair.spef
+  }
+
+  # A net whose name is also an instance's is written to the SPEF but not
+  # found again when it is read, and then times with no wire at all. Only
+  # drivers without loads, and so without wires, may stay unannotated.
+  with_output_to_variable annotation {
+    report_parasitic_annotation -report_unannotated
+  }
+  set lost {}
+  foreach line [split $annotation "\n"] {
+    if {[regexp {Found (\d+) partially} $line -> partial] && $partial > 0} {
+      error "$partial drivers are only partly annotated from the extracted SPEF"
+    }
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} continue
+    set term [$block findITerm $name]
+    if {$term eq "NULL"} {
+      set term [$block findBTerm $name]
+    }
+    if {$term eq "NULL"} continue
+    set net [$term getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      lappend lost [$net getName]
+    }
+  }
+  if {[llength $lost]} {
+    error "[llength $lost] routed nets have no extracted parasitics, for example [lrange $lost 0 4]"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Figures
+# ----------------------------------------------------------------------------
+
+# Endpoints below zero slack in one scene
+proc failing_endpoints {scene delay} {
+  return [llength [find_timing_paths -path_delay $delay -scenes $scene -slack_max 0 \
+    -group_path_count 100000 -endpoint_path_count 1]]
+}
+
+proc figures {} {
+  set slow [sta::find_scene slow]
+  set fast [sta::find_scene fast]
+  return [dict create \
+    setup_wns      [expr {min(0.0, [sta::worst_slack_scene $slow max] * 1e12)}] \
+    setup_tns      [expr {[sta::total_negative_slack_scene_cmd $slow max] * 1e12}] \
+    setup_ends     [failing_endpoints slow max] \
+    hold_wns       [expr {min(0.0, [sta::worst_slack_scene $fast min] * 1e12)}] \
+    hold_tns       [expr {[sta::total_negative_slack_scene_cmd $fast min] * 1e12}] \
+    hold_ends      [failing_endpoints fast min] \
+    hold_slow_wns  [expr {min(0.0, [sta::worst_slack_scene $slow min] * 1e12)}] \
+    slew           [sta::max_slew_violation_count] \
+    capacitance    [sta::max_capacitance_violation_count]]
+}
+
+set columns {setup_wns setup_tns setup_ends hold_wns hold_tns hold_ends hold_slow_wns slew capacitance}
+set heading [format "%-18s %9s %10s %6s %8s %8s %6s %9s %6s %6s %6s %8s" \
+  Step "Setup ps" "TNS ps" Ends "Hold ps" "TNS ps" Ends "SS hold" Slew Cap Added Resized]
+
+proc record {step values {added ""} {resized ""}} {
+  global report
+  set line [format "%-18s %9.1f %10.1f %6d %8.1f %8.1f %6d %9.1f %6d %6d %6s %8s" $step \
+    [dict get $values setup_wns] [dict get $values setup_tns] [dict get $values setup_ends] \
+    [dict get $values hold_wns] [dict get $values hold_tns] [dict get $values hold_ends] \
+    [dict get $values hold_slow_wns] [dict get $values slew] [dict get $values capacitance] \
+    $added $resized]
+  puts "Repair: $line"
+  set file [open $report/repair.rpt a]
+  puts $file $line
+  close $file
+}
+
+proc clean {values} {
+  foreach key {setup_wns hold_wns hold_slow_wns slew capacitance} {
+    if {[dict get $values $key] != 0} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# ----------------------------------------------------------------------------
+# Rounds
+# ----------------------------------------------------------------------------
+
+set file [open $report/repair.rpt w]
+puts $file $heading
+close $file
+
+# The final stage counts the markers of the last detailed route
+file copy -force $build/route/drc.rpt $report/drc.rpt
+
+extract_routes
+set input [figures]
+record input $input
+report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 1 > $report/setup_input.rpt
+report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 1 > $report/hold_input.rpt
+
+# Only threshold swaps are made here. A cell of another flavour has the
+# same outline and pins, so every routed wire stays valid and the stage
+# needs no detailed routing. A buffer or a larger cell would need the
+# router again, which on this block takes over 30 GB even for a few
+# hundred changed nets (run r08), so hold, slew and the larger repairs are
+# made before detailed routing, with margins (grt.tcl). The resizer's own
+# threshold swap crashes on a routed database (signal 11 in the global
+# router's callback), so the cells on the failing paths are swapped here,
+# one flavour faster at a time: RVT to LVT, LVT to SLVT.
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+proc faster_master {inst} {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $name -> stem flavour]} {
+    return ""
+  }
+  set faster [dict get {R L L SL} $flavour]
+  return [[ord::get_db] findMaster $stem$faster]
+}
+
+# Cells on the clock trees keep their flavour, so the trees stay as built
+proc on_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set swap_passes 12
+for {set pass 1} {$pass <= $swap_passes} {incr pass} {
+  set ends [find_timing_paths -path_delay max -scenes slow -slack_max 0 \
+    -group_path_count 5000 -endpoint_path_count 1]
+  if {![llength $ends]} break
+  set chosen [dict create]
+  foreach end $ends {
+    foreach pin [[$end path] pins] {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst eq "NULL" || [dict exists $chosen $inst]} continue
+      if {[[$inst getMaster] isBlock] || [on_clock $inst]} continue
+      set master [faster_master $inst]
+      if {$master ne "NULL" && $master ne ""} {
+        dict set chosen $inst $master
+      }
+    }
+  }
+  if {![dict size $chosen]} break
+  dict for {inst master} $chosen {
+    $inst swapMaster $master
+  }
+  puts [format "Repair: pass %d, %d failing endpoints, %d cells one flavour faster" \
+    $pass [llength $ends] [dict size $chosen]]
+}
+
+set swapped 0
+set added   0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    incr added
+  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    incr swapped
+  }
+}
+if {$added || [llength [$block getInsts]] != [dict size $masters]} {
+  error "the threshold swaps added or removed cells, which the routed wires do not serve"
+}
+puts "Repair: $swapped cells swapped to another threshold flavour"
+
+set result [figures]
+record "threshold swaps" $result 0 $swapped
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+# The technology LEF holds no antenna rules and the kit no diode, so the
+# checker must find nothing and nothing could be repaired.
+set antennas [check_antennas -report_file $report/antenna.rpt]
+if {$antennas} {
+  error "$antennas nets break antenna rules after the repair"
+}
+if {![design_is_routed -verbose]} {
+  error "design has unrouted nets after the repair"
+}
+
+report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 1 > $report/setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 1 > $report/hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report/electrical.rpt
+
+# A figure worse than the routed database's stops the stage
+set worse {}
+foreach key {setup_wns setup_tns hold_wns hold_tns hold_slow_wns} {
+  if {[dict get $result $key] < [dict get $input $key] - 0.05} {
+    lappend worse $key
+  }
+}
+foreach key {setup_ends hold_ends slew capacitance} {
+  if {[dict get $result $key] > [dict get $input $key]} {
+    lappend worse $key
+  }
+}
+if {[llength $worse]} {
+  error "the repair left [join $worse {, }] worse than the routed database"
+}
+if {![clean $result]} {
+  puts "Repair: timing or slew still misses, see $report/repair.rpt"
+}
+
+save_stage repair
+report_design_area

@@ -59,13 +59,26 @@ On the frozen RTL, the bench (11 runs), mutants (30 of 30), coverage (lines
 (111 of 111), the scan shift (65 of 65) and `signoff --early` pass. Its
 clock tree stage (run r07) stopped on the port register check below.
 
+The bench's pick order sweep (`+test=age_order`) picks every one of the
+2,744 ordered pairs of window entries of different ports while the other
+entry of the pair is the next oldest, in 108 rounds, and fails if a pair is
+left. A request ordered after a fatal one is known by its returned credit
+and must complete by the reference model. The `[[fault]]` entry of
+`signoff/emmett_dir.toml` silences those requests, and the `errors` run
+fails on it. These results come from `signoff run signoff/emmett_dir.toml
+--only lock,design,bench,coverage,mutants` and `--only faults` at commit
+9a144bb, where the longest bench run (`age_order`) took 1.1 s.
+
 The open items are these, the first two also in `signoff/pending`:
 
 - Setup at the slow corner misses by up to 112 ps on 563 endpoints, 524 of
   them the bank macros' write data inputs. The macros are clocked up to
   131 ps ahead of the registers there, against a planned lead of 60 ps, and
-  the write data paths carry slews of up to 270 ps (run r06). No timing ECO
-  stage exists yet.
+  the write data paths carry slews of up to 270 ps (run r06). The timing
+  repair stage on the routed database (`flow/repair.tcl`) met setup and
+  hold on that database by estimate, but its detailed routing of the
+  changes was stopped at 33 GB of memory, so no repaired database exists
+  yet (run r08).
 - Hold misses on 9 endpoints at the fast corner, by 10 ps at worst, on scan
   inputs fed from the `scan_in` ports (run r06).
 - The hold repair after the first clock tree inserted 15,349 buffers,
@@ -77,10 +90,6 @@ The open items are these, the first two also in `signoff/pending`:
 - Global routing needs 27 extra iterations for overflow in the central band
   and the west side strip, and detailed routing took 3 hours 8 minutes
   (run r06).
-- The bench's pair sweep of the pick order covers 1,179 of the 2,744 pairs
-  of window entries of different ports.
-- The bench check that requests ordered just after a fatal one complete by
-  the reference model has not been seen to fail on a faulty design.
 - A marked directory way that takes one more bit flip can decode as
   correctable and lose its mark, a limit of the SEC-DED code.
 - The change order (scrub on correction) stands as patches in `eco/` for
@@ -145,7 +154,7 @@ Icarus Verilog, KLayout, and the Debian package `rumur` for `make model`.
 |---|---|
 | `make ci` | The test command: lock, design, bench, coverage and mutants by `signoff`, the four-state simulation, the flow through placement with its checks, `signoff --early` on the placed database |
 | `make` | The flow through the hand-off views: GDS, DEF, netlist and SPEF in `build/emmett_dir/final`, Liberty for SS, TT and FF and the abstract LEF in `build/emmett_dir/views` |
-| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `final`, `views` | The flow up to the named stage, each stage restarting from the saved database of the one before when its inputs' content has changed |
+| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `repair`, `final`, `views` | The flow up to the named stage, each stage restarting from the saved database of the one before when its inputs' content has changed |
 | `make signoff` | The flow, the full `signoff run`, and the project's own checks (four-state, scan shift on the final netlist, floorplan, M7 and SLVT checks on the placed and final databases); about seven hours on 8 threads, of which detailed routing took 3 hours 8 minutes in run r06 |
 | `make model` | Both Murphi models (outside CI, about three minutes) |
 | `make eco-src`, `eco-synth` | The scrub revision: a patched copy of `rtl/`, `models/`, `tb/` and `doc/` with its own `design.json` in `build/emmett_dir_eco/src`, and its synthesis with the base settings in `build/emmett_dir_eco/synth` |
