@@ -53,17 +53,20 @@ eco-synth: $(ECO_BUILD)/synth/1_synth.v
 # Stage on the base database
 # ----------------------------------------------------------------------------
 
-# The start is the base revision's final database and the chain report of
-# its placement. A trial on another routed database names it here, with
-# ECO_LEAF_ALIASES for registers that it calls by older names.
-ECO_BASE_DB      ?= $(BUILD)/final/final.odb
-ECO_BASE_CHAINS  ?= $(BUILD)/place/scan_chains.txt
+# The start is the base revision's final database, its synthesized
+# netlist and the chain report of its placement. A base built elsewhere
+# is named by ECO_BASE_BUILD, with ECO_LEAF_ALIASES for registers that a
+# database of older RTL calls by other names.
+ECO_BASE_BUILD   ?= $(BUILD)
+ECO_BASE_DB      ?= $(ECO_BASE_BUILD)/final/final.odb
+ECO_BASE_NETLIST ?= $(ECO_BASE_BUILD)/synth/1_synth.v
+ECO_BASE_CHAINS  ?= $(ECO_BASE_BUILD)/place/scan_chains.txt
 ECO_LEAF_ALIASES ?=
 ECO_THREADS      ?= 4
 ECO_STAGE_SCRIPTS := $(STAGE_SCRIPTS) eco/netlist.tcl
 
 ECO_ENVIRONMENT = ECO_BUILD=$(ECO_BUILD) ECO_THREADS=$(ECO_THREADS) \
-                  ECO_BASE_NETLIST=$(BUILD)/synth/1_synth.v ECO_NETLIST=$(ECO_BUILD)/synth/1_synth.v \
+                  ECO_BASE_NETLIST=$(ECO_BASE_NETLIST) ECO_NETLIST=$(ECO_BUILD)/synth/1_synth.v \
                   ECO_BASE_CHAINS=$(ECO_BASE_CHAINS) ECO_LEAF_ALIASES='$(ECO_LEAF_ALIASES)'
 ECO_OPENROAD    = $(ECO_ENVIRONMENT) openroad -no_init -exit -threads $(ECO_THREADS)
 
@@ -74,22 +77,31 @@ $(ECO_BUILD)/start/start.odb: $(ECO_BUILD)/start/inputs.sha256
 	cp $(ECO_BASE_DB) $@
 
 # Netlist patch, placement of the new cells, clock leaves and scan chains
-$(ECO_BUILD)/patch/inputs.sha256: $(ECO_BUILD)/start/start.odb $(ECO_BUILD)/synth/1_synth.v $(BUILD)/synth/1_synth.v FORCE
+$(ECO_BUILD)/patch/inputs.sha256: $(ECO_BUILD)/start/start.odb $(ECO_BUILD)/synth/1_synth.v $(ECO_BASE_NETLIST) FORCE
 	$(call hash,$(wordlist 1,3,$^) $(ECO_BASE_CHAINS) eco/patch.tcl $(ECO_STAGE_SCRIPTS) constraints/func.sdc,$(ECO_LEAF_ALIASES))
 
 $(ECO_BUILD)/patch/patch.odb: $(ECO_BUILD)/patch/inputs.sha256
 	rm -f $@
 	$(ECO_OPENROAD) eco/patch.tcl 2>&1 | tee $(@D)/patch.log
 
+# Global and detailed routing of the patched nets, every other net held
 $(ECO_BUILD)/route/inputs.sha256: $(ECO_BUILD)/patch/patch.odb FORCE
-	$(call hash,$< eco/route.tcl $(STAGE_SCRIPTS) constraints/func.sdc)
+	$(call hash,$< eco/route.tcl eco/route_nets.tcl $(STAGE_SCRIPTS) constraints/func.sdc)
 
 $(ECO_BUILD)/route/route.odb: $(ECO_BUILD)/route/inputs.sha256
 	rm -f $@
 	$(ECO_OPENROAD) eco/route.tcl 2>&1 | tee $(@D)/route.log
 
+# Threshold swaps and checks by the base repair stage
+$(ECO_BUILD)/repair/inputs.sha256: $(ECO_BUILD)/route/route.odb FORCE
+	$(call hash,$< flow/repair.tcl eco/stage.tcl $(STAGE_SCRIPTS) constraints/func.sdc)
+
+$(ECO_BUILD)/repair/repair.odb: $(ECO_BUILD)/repair/inputs.sha256
+	rm -f $@
+	ECO_STAGE=repair $(ECO_OPENROAD) eco/stage.tcl 2>&1 | tee $(@D)/repair.log
+
 # Fill, views, GDS and extraction by the base final stage
-$(ECO_BUILD)/final/inputs.sha256: $(ECO_BUILD)/route/route.odb FORCE
+$(ECO_BUILD)/final/inputs.sha256: $(ECO_BUILD)/repair/repair.odb FORCE
 	$(call hash,$< flow/final.tcl eco/stage.tcl $(STAGE_SCRIPTS) constraints/func.sdc)
 
 $(ECO_BUILD)/final/final.odb: $(ECO_BUILD)/final/inputs.sha256
@@ -106,11 +118,12 @@ $(ECO_BUILD)/views/emmett_dir.lef: $(ECO_BUILD)/views/inputs.sha256
 	done
 	test -s $@
 
-.PHONY: eco-patch eco-route eco-final eco-views
-eco-patch: $(ECO_BUILD)/patch/patch.odb
-eco-route: $(ECO_BUILD)/route/route.odb
-eco-final: $(ECO_BUILD)/final/final.odb
-eco-views: $(ECO_BUILD)/views/emmett_dir.lef
+.PHONY: eco-patch eco-route eco-repair eco-final eco-views
+eco-patch:  $(ECO_BUILD)/patch/patch.odb
+eco-route:  $(ECO_BUILD)/route/route.odb
+eco-repair: $(ECO_BUILD)/repair/repair.odb
+eco-final:  $(ECO_BUILD)/final/final.odb
+eco-views:  $(ECO_BUILD)/views/emmett_dir.lef
 
 # ----------------------------------------------------------------------------
 # Checks of the patched database
@@ -134,8 +147,12 @@ eco-scan-shift: eco-scan-netlist
 	$(MAKE) --no-print-directory scan-simulation SCAN_DIR=$(ECO_SCAN_DIR) SCAN_NETLIST=$(ECO_SCAN_NETLIST) \
 	  SCAN_REPORT=$(ECO_BUILD)/patch/scan_chains.txt
 
-# The four-state bench on the ECO's final netlist. The patch leaves the
-# macro models and the bench as they are.
+# The four-state bench on the patched RTL and on the ECO's final netlist.
+# The patch leaves the macro models and the bench as they are.
 eco-fourstate:
+	@test -f $(ECO_SRC)/design.json || { echo "$(ECO_SRC)/design.json is missing: make eco-src first"; exit 1; }
+	@test -f $(ECO_BUILD)/final/final.v || { echo "$(ECO_BUILD)/final/final.v is missing: make eco-final first"; exit 1; }
+	$(MAKE) --no-print-directory fourstate FOURSTATE_DIR=$(ECO_BUILD)/fourstate \
+	  FOURSTATE_RTL="$(DESIGN_FILES:%=$(ECO_SRC)/%)"
 	$(MAKE) --no-print-directory fourstate-netlist FOURSTATE_DIR=$(ECO_BUILD)/fourstate \
 	  FOURSTATE_NETLIST=$(ECO_BUILD)/final/final.v

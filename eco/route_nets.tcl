@@ -1,0 +1,136 @@
+# ----------------------------------------------------------------------------
+# route_nets.tcl    Detailed routing of the ECO's unwired nets only
+# ----------------------------------------------------------------------------
+
+# A plain detailed route of the patched block reroutes the whole die from
+# its routed wires, which took over 30 GB and about 95 minutes a pass on
+# this block (run r08). Every net that keeps its wires is therefore held
+# as special wires, which the router takes as fixed shapes, and gets its
+# own wires back afterwards. The held nets lose their global route guides,
+# which only the detailed router reads.
+
+set report $eco_build/route
+
+# ----------------------------------------------------------------------------
+# Held nets
+# ----------------------------------------------------------------------------
+
+# Each shape of the wire becomes a special box, a segment with its
+# extension or a via, and the wire itself is detached and kept
+proc hold_net {net} {
+  set wire  [$net getWire]
+  set swire [odb::dbSWire_create $net ROUTED]
+  set paths [odb::dbWirePathItr]
+  set path  [odb::dbWirePath]
+  set entry [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $entry]} {
+      set shape [$entry cget -shape]
+      if {[$shape isVia]} {
+        lassign [$shape getViaXY] x y
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        odb::dbSBox_create $swire $via $x $y NONE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+    }
+  }
+  odb::dbWire_detach $wire
+  $net clearGuides
+  $net setSpecial
+  return $wire
+}
+
+proc release_net {net} {
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  $net clearSpecial
+}
+
+set unwired {}
+set held    [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[$net getWire] eq "NULL"} {
+    lappend unwired $net
+  } else {
+    dict set held $net [hold_net $net]
+  }
+}
+puts "Route: [llength $unwired] nets without wires, [dict size $held] nets held as fixed shapes"
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+# The router writes access points back for every pin, and crashed there
+# (signal 11 in dbITerm::setAccessPoint) on those kept in the database.
+foreach iterm [$block getITerms] {
+  $iterm clearPrefAccessPoints
+}
+
+# DRT-1231 (a pin without access point) can stop the router on a held
+# net. That net is released, routed globally and routed again with the
+# others. A pin of an unwired net without access stops the stage.
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $report/drc.rpt -output_maze $report/maze.log -verbose 1} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} break
+  if {$attempt == 3 || $message ne "DRT-1231"} {
+    error "detailed route, attempt $attempt: $message"
+  }
+
+  set released {}
+  foreach {-> inst_name pin_name} [regexp -all -inline {No access point for (\S+)/([^/\s]+) \(} $log] {
+    set inst  [$block findInst $inst_name]
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin_name]}]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "DRT-1231 names $inst_name/$pin_name, which the database does not have"
+    }
+    set net [$iterm getNet]
+    if {![dict exists $held $net]} {
+      error "pin $inst_name/$pin_name of an unwired net has no access point"
+    }
+    release_net $net
+    odb::dbWire_destroy [dict get $held $net]
+    dict unset held $net
+    lappend released $net
+  }
+  if {![llength $released]} {
+    error "detailed route stopped with DRT-1231 on no pin that could be found"
+  }
+
+  global_route -start_incremental
+  foreach net $released {
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  global_route -end_incremental -resistance_aware
+  puts "Route: DRT-1231 in attempt $attempt, [llength $released] held nets released and routed again"
+}
+set markers [drt::detailed_route_num_drvs]
+
+# ----------------------------------------------------------------------------
+# Held nets back
+# ----------------------------------------------------------------------------
+
+set rewired 0
+dict for {net wire} $held {
+  release_net $net
+  if {[$net getWire] ne "NULL"} {
+    incr rewired
+    odb::dbWire_destroy [$net getWire]
+  }
+  $wire attach $net
+}
+if {$rewired} {
+  error "the detailed router wrote wires on $rewired held nets"
+}
+puts "Route: [dict size $held] held nets have their own wires back, $markers DRC markers"
