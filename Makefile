@@ -159,9 +159,11 @@ ci-flow: $(BUILD)/place/place.odb
 # ----------------------------------------------------------------------------
 
 # The flow through the final views, the command and the project's own
-# checks. Every step runs even when an earlier one failed, and the target
-# fails at the end if any step failed.
-SIGNOFF_STEPS := views signoff-command fourstate fourstate-netlist scan-shift-final check-floorplan check-final
+# checks, for the base revision and then the scrub revision. Every step
+# runs even when an earlier one failed, and the target fails at the end if
+# any step failed.
+SIGNOFF_STEPS := views signoff-command fourstate fourstate-netlist scan-shift-final check-floorplan check-final \
+                 eco-views eco-signoff-command eco-fourstate eco-scan-shift
 SIGNOFF_LOG   := build/signoff/emmett_dir.log
 
 # Under make -n the steps' make lines still run, as dry runs, so their
@@ -175,7 +177,8 @@ signoff:
 	for step in $(SIGNOFF_STEPS); do \
 	  if $(MAKE) --no-print-directory $$step; then verdict=pass; else verdict=FAIL; status=1; fi; \
 	  if [ $$step = signoff-command ] && [ -s $(SIGNOFF_LOG) ]; then verdict="$$verdict  $$(tail -n 1 $(SIGNOFF_LOG))"; fi; \
-	  verdicts="$$verdicts$$(printf '%-18s %s' $$step "$$verdict")\n"; \
+	  if [ $$step = eco-signoff-command ] && [ -s $(ECO_SIGNOFF_LOG) ]; then verdict="$$verdict  $$(tail -n 1 $(ECO_SIGNOFF_LOG))"; fi; \
+	  verdicts="$$verdicts$$(printf '%-20s %s' $$step "$$verdict")\n"; \
 	done; \
 	$(if $(DRY_RUN),exit 0;) \
 	printf '\nSign-off steps\n%b' "$$verdicts"; \

@@ -156,3 +156,17 @@ eco-fourstate:
 	  FOURSTATE_RTL="$(DESIGN_FILES:%=$(ECO_SRC)/%)"
 	$(MAKE) --no-print-directory fourstate-netlist FOURSTATE_DIR=$(ECO_BUILD)/fourstate \
 	  FOURSTATE_NETLIST=$(ECO_BUILD)/final/final.v
+
+# ----------------------------------------------------------------------------
+# Sign-off of the scrub revision
+# ----------------------------------------------------------------------------
+
+# The command's report stays in build/signoff/emmett_dir_eco, and its
+# output beside that folder, as for the base revision
+ECO_SIGNOFF_LOG := build/signoff/emmett_dir_eco.log
+
+.PHONY: eco-signoff-command
+eco-signoff-command:
+	mkdir -p $(dir $(ECO_SIGNOFF_LOG))
+	rm -f $(ECO_SIGNOFF_LOG)
+	signoff run signoff/emmett_dir_eco.toml $(SIGNOFF_ARGS) 2>&1 | tee $(ECO_SIGNOFF_LOG)
