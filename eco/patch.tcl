@@ -794,10 +794,65 @@ if {[llength $wrong]} {
 # Database and lists
 # ----------------------------------------------------------------------------
 
+# Where the new cells stand: beside the error log registers, in a bank's
+# channel (the strip along the macro face that holds its pins), or
+# elsewhere
+set channels {}
+set error_registers {}
+set reach [ord::microns_to_dbu [expr {$bank_channel + $macro_halo}]]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $bank_master} {
+    set box [$inst getBBox]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    set pins [lmap iterm [$inst getITerms] {expr {[$iterm getSigType] eq "SIGNAL" ? $iterm : [continue]}}]
+    set pin  [[lindex $pins 0] getBBox]
+    set gaps [dict create west [expr {[$pin xMin] - $x0}] east [expr {$x1 - [$pin xMax]}] \
+      south [expr {[$pin yMin] - $y0}] north [expr {$y1 - [$pin yMax]}]]
+    set face [lindex [lsort -stride 2 -index 1 -integer $gaps] 0]
+    set strip [dict get [dict create \
+      west  [list [expr {$x0 - $reach}] $y0 $x0 $y1] east  [list $x1 $y0 [expr {$x1 + $reach}] $y1] \
+      south [list $x0 [expr {$y0 - $reach}] $x1 $y0] north [list $x0 $y1 $x1 [expr {$y1 + $reach}]]] $face]
+    lappend channels [$inst getName] $strip
+  } elseif {[string match u_error.* [$inst getName]] && [netlist::is_sequential [[$inst getMaster] getName]]
+             && $inst ni $new_instances} {
+    lappend error_registers $inst
+  }
+}
+
+proc near {inst others microns} {
+  lassign [centre $inst] x y
+  foreach other $others {
+    set box [$other getBBox]
+    set dx [expr {max([$box xMin] - $x, $x - [$box xMax], 0)}]
+    set dy [expr {max([$box yMin] - $y, $y - [$box yMax], 0)}]
+    if {$other ne $inst && [ord::dbu_to_microns [expr {max($dx, $dy)}]] <= $microns} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set areas [dict create channel 0 beside 0 elsewhere 0]
 set file [open $report/cells.txt w]
 foreach inst $new_instances {
-  puts $file "added [$inst getName] [[$inst getMaster] getName]"
+  lassign [centre $inst] x y
+  set area "elsewhere"
+  if {[near $inst $error_registers 10.0]} {
+    set area "beside error_log"
+  } else {
+    foreach {bank strip} $channels {
+      lassign $strip x0 y0 x1 y1
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        set area "channel of $bank"
+      }
+    }
+  }
+  dict incr areas [lindex [split $area] 0]
+  puts $file [format "added %s %s %.2f %.2f %s" [$inst getName] [[$inst getMaster] getName] \
+    [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $area]
 }
+puts "Patch: new cells in bank channels [dict get $areas channel],\
+  beside error_log [dict get $areas beside], elsewhere [dict get $areas elsewhere]"
 foreach name $fill_removed {
   puts $file "removed $name"
 }
