@@ -252,8 +252,10 @@ proc middle {insts} {
 # New cells
 # ----------------------------------------------------------------------------
 
-# Each gate and its output net take one name, eco_NAME. Inputs are given
-# as pin and database net, and must cover the master's inputs exactly.
+# A gate is named eco_NAME and its output net eco_NAME_output. A net
+# named like an instance breaks the Verilog netlist and is lost when its
+# SPEF is read. Inputs are given as pin and database net, and must cover
+# the master's inputs exactly.
 set new_instances {}
 set touched [dict create]
 
@@ -270,7 +272,7 @@ proc gate {name master inputs} {
   dict for {pin net} $inputs {
     [$inst findITerm $pin] connect $net
   }
-  set output [odb::dbNet_create $block eco_$name]
+  set output [odb::dbNet_create $block eco_${name}_output]
   [$inst findITerm [lindex $netlist::outputs($cell) 0]] connect $output
   lappend new_instances $inst
   return $output
@@ -605,14 +607,14 @@ dict for {flop leaf} $leaves {
 # has them on its own such paths, until paths through it meet hold at
 # the fast corner.
 foreach name {scrub_clear scrub_read_select_n} {
-  set source [$block findNet eco_$name]
+  set source [$block findNet eco_${name}_output]
   set count  0
   while {[get_property [worst_path eco_$name/Y min fast] slack] < 0} {
     if {$count == 8} {
       error "eco_$name misses hold at the fast corner after $count hold buffers"
     }
     set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] eco_${name}_hold_$count]
-    set output [odb::dbNet_create $block eco_${name}_hold_$count]
+    set output [odb::dbNet_create $block eco_${name}_hold_${count}_output]
     foreach reader [readers_of $source] {
       reconnect $reader $output
     }
@@ -780,8 +782,8 @@ puts "Check: [llength $targets] changed endpoints, [llength $wrong] wrong after 
   [llength $differs] of the [llength $foreign] that differed before the patch still differ"
 
 # The patterns seldom reach the two register decodes of the change
-set clear_patterns [netlist::ones $patched(value,eco_scrub_clear)]
-set read_patterns  [netlist::ones [expr {$patched(value,eco_scrub_read_select_n) ^ $netlist::mask}]]
+set clear_patterns [netlist::ones $patched(value,eco_scrub_clear_output)]
+set read_patterns  [netlist::ones [expr {$patched(value,eco_scrub_read_select_n_output) ^ $netlist::mask}]]
 puts "Check: of $netlist::width patterns, $clear_patterns clear the scrub count and $read_patterns read it"
 foreach endpoint $wrong {
   puts "Check: wrong $endpoint"
