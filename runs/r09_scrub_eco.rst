@@ -155,3 +155,14 @@ The patch step writes them to ``build/emmett_dir_eco/patch/cells.txt``.
 
 On the r06 database, ``equiv`` and ``rtl`` cannot pass in any case,
 because the nine endpoints above come from the older RTL.
+
+4. Method replaced
+==================
+
+The rewiring of section 1 was dropped at commit 82d4095. The patch is now
+written from the RTL change itself: the store flag takes the place of
+``wr_write`` at its readers, and the injection term, the scrub count and
+its read are built gate by gate from the registers that hold their
+inputs. The signature comparison of section 1 stays as the check of the
+result. Run r12 (``r12_scrub_eco_on_r11.rst``) takes that patch through
+routing and sign-off on the r11 database.

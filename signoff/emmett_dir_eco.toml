@@ -26,14 +26,16 @@ gds   = "build/emmett_dir_eco/final/final.gds"
 # ----------------------------------------------------------------------------
 
 # The start is the base revision's final database, which make eco-patch
-# copies in. Base placement and clock tree stay. The patch names every
-# cell it adds eco_*, and the eight flops of the scrub count join existing
-# clock leaves as the only new clock sinks.
+# copies in. Base placement, clock tree and pins stay. Only the cells
+# below are new, and no base cell moves.
 [frozen]
 start  = "build/emmett_dir_eco/start/start.odb"
 keep   = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["eco_*", "u_error.scrub_count*"]
-reason = "eco_* are the gates of the scrub patch, placed beside their loads with every base cell locked; the scrub count flops are the change order's new clock sinks on existing leaves and chains"
+except = [
+  "eco_*",                 # patch gates and hold buffers
+  "u_error.scrub_count*",  # scrub count flops, new clk sinks
+]
+reason = "eco_* are the gates and hold buffers of the scrub patch, placed beside the cells they connect with every base cell locked; u_error.scrub_count* are the eight flops of SCRUB_COUNT, which join existing clk leaves and scan chains as the only new clock sinks"
 
 # At most 250 cells added or moved on the base placement
 [[goal]]
