@@ -16,7 +16,7 @@ set report $eco_build/route
 # ----------------------------------------------------------------------------
 
 # Each shape of the wire becomes a special box, a segment with its
-# extension or a via, and the wire itself is detached and kept
+# extension, a via or a patch, and the wire itself is detached and kept
 proc hold_net {net} {
   set wire  [$net getWire]
   set swire [odb::dbSWire_create $net ROUTED]
@@ -39,6 +39,35 @@ proc hold_net {net} {
       }
     }
   }
+
+  # The path shapes leave out the router's patches (RECT in the DEF). The
+  # decoder gives their point and layer, and the raw stream their offsets,
+  # since Tcl cannot read them from the decoder. Opcode 14 is WOP_RECT.
+  set offsets {}
+  for {set index 0} {$index < [$wire length]} {incr index} {
+    if {([$wire getOpcode $index] & 31) == 14} {
+      lappend offsets [lmap step {0 1 2 3} {$wire getData [expr {$index + $step}]}]
+    }
+  }
+  if {[llength $offsets]} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set patch 0
+    while {[set code [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$code == $odb::dbWireDecoder_POINT || $code == $odb::dbWireDecoder_POINT_EXT} {
+        lassign [$decoder getPoint] x y
+      } elseif {$code == $odb::dbWireDecoder_RECT} {
+        lassign [lindex $offsets $patch] x0 y0 x1 y1
+        odb::dbSBox_create $swire [$decoder getLayer] [expr {$x + $x0}] [expr {$y + $y0}] \
+          [expr {$x + $x1}] [expr {$y + $y1}] NONE
+        incr patch
+      }
+    }
+    if {$patch != [llength $offsets]} {
+      error "net [$net getName]: $patch of [llength $offsets] patches decoded"
+    }
+  }
+
   odb::dbWire_detach $wire
   $net clearGuides
   $net setSpecial
