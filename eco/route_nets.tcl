@@ -93,6 +93,11 @@ foreach net [$block getNets] {
 }
 puts "Route: [llength $unwired] nets without wires, [dict size $held] nets held as fixed shapes"
 
+# Global route of a later attempt, which sees only the unwired nets
+if {$attempt > 1} {
+  global_route -allow_congestion -resistance_aware -congestion_report_file $report/congestion_$attempt.rpt
+}
+
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
@@ -104,47 +109,52 @@ foreach iterm [$block getITerms] {
 }
 
 # DRT-1231 (a pin without access point) can stop the router on a held
-# net. That net is released, routed globally and routed again with the
-# others. A pin of an unwired net without access stops the stage.
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $report/drc.rpt -output_maze $report/maze.log -verbose 1} message]
-  set log [utl::teeStringEnd]
-  if {!$failed} break
-  if {$attempt == 3 || $message ne "DRT-1231"} {
-    error "detailed route, attempt $attempt: $message"
-  }
+# net, and a held net's fixed shapes can leave markers that the router
+# cannot clear. Such held nets are named in retry_nets. A pin of an
+# unwired net without access stops the stage.
+utl::teeStringBegin
+set failed [catch {detailed_route -output_drc $report/drc.rpt -output_maze $report/maze.log -verbose 1} message]
+set log [utl::teeStringEnd]
 
-  set released {}
+set named {}
+if {$failed} {
+  if {$message ne "DRT-1231"} {
+    error "detailed route: $message"
+  }
   foreach {-> inst_name pin_name} [regexp -all -inline {No access point for (\S+)/([^/\s]+) \(} $log] {
     set inst  [$block findInst $inst_name]
     set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin_name]}]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       error "DRT-1231 names $inst_name/$pin_name, which the database does not have"
     }
-    set net [$iterm getNet]
-    if {![dict exists $held $net]} {
-      error "pin $inst_name/$pin_name of an unwired net has no access point"
+    lappend named [$iterm getNet]
+  }
+  set markers -1
+} else {
+  set markers [drt::detailed_route_num_drvs]
+  if {$markers} {
+    set file [open $report/drc.rpt]
+    foreach {-> name} [regexp -all -inline {net:(\S+)} [read $file]] {
+      set net [$block findNet $name]
+      if {$net ne "NULL"} {
+        lappend named $net
+      }
     }
-    release_net $net
-    odb::dbWire_destroy [dict get $held $net]
-    dict unset held $net
-    lappend released $net
+    close $file
   }
-  if {![llength $released]} {
-    error "detailed route stopped with DRT-1231 on no pin that could be found"
-  }
-
-  global_route -start_incremental
-  foreach net $released {
-    set iterm [lindex [$net getITerms] 0]
-    $iterm disconnect
-    $iterm connect $net
-  }
-  global_route -end_incremental -resistance_aware
-  puts "Route: DRT-1231 in attempt $attempt, [llength $released] held nets released and routed again"
 }
-set markers [drt::detailed_route_num_drvs]
+
+set retry_nets {}
+foreach net [lsort -unique $named] {
+  if {[dict exists $held $net]} {
+    lappend retry_nets [$net getName]
+  } elseif {$failed} {
+    error "a pin of unwired net [$net getName] has no access point"
+  }
+}
+if {$failed && ![llength $retry_nets]} {
+  error "detailed route stopped with DRT-1231 on no pin that could be found"
+}
 
 # ----------------------------------------------------------------------------
 # Held nets back
@@ -162,4 +172,6 @@ dict for {net wire} $held {
 if {$rewired} {
   error "the detailed router wrote wires on $rewired held nets"
 }
-puts "Route: [dict size $held] held nets have their own wires back, $markers DRC markers"
+puts "Route: [dict size $held] held nets have their own wires back,\
+  [expr {$failed ? "the router stopped with DRT-1231" : "$markers DRC markers"}],\
+  [llength $retry_nets] held nets named"
