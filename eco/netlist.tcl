@@ -329,11 +329,34 @@ proc netlist::sort_gates {tag} {
   set design(gates) $order
 }
 
+# Random bits drawn from a text, the same in every session
+proc netlist::random_bits {text} {
+  variable width
+  variable mask
+  set hash 2166136261
+  foreach character [split $text ""] {
+    set hash [expr {(($hash ^ [scan $character %c]) * 16777619) & 0xFFFFFFFF}]
+  }
+  expr {srand($hash % 2147483646 + 1)}
+  set value 0
+  for {set bits 0} {$bits < $width} {incr bits 24} {
+    set value [expr {($value << 24) | int(rand() * 16777216)}]
+  }
+  return [expr {$value & $mask}]
+}
+
 # Random bits of a leaf, the same in every netlist for the same name.
 # Decoders of small constants seldom fire on uniform bits, so in the upper
 # half of the patterns the bits of a bus from 2**6 up are held at 0 (at 1
 # on a register's QN), and in the top quarter bits 0 and 1 as well. The
 # word addresses of the register map then recur in one pattern of 16 there.
+#
+# The bypass matches compare the bank and set of two stages, and fire on
+# uniform bits in one pattern of 2**11. In the second quarter each stage's
+# bank and set therefore take one shared value in half of the patterns,
+# drawn for each stage, so that any two stages match in about a quarter of
+# them. Synthesis keeps some of them only as bits 0 to 10 of a line
+# address, bank first.
 proc netlist::leaf_value {key} {
   variable width
   variable mask
@@ -342,23 +365,32 @@ proc netlist::leaf_value {key} {
   } elseif {$key eq "1'b1"} {
     return $mask
   }
-  set hash 2166136261
-  foreach character [split $key ""] {
-    set hash [expr {(($hash ^ [scan $character %c]) * 16777619) & 0xFFFFFFFF}]
-  }
-  expr {srand($hash % 2147483646 + 1)}
-  set value 0
-  for {set bits 0} {$bits < $width} {incr bits 24} {
-    set value [expr {($value << 24) | int(rand() * 16777216)}]
-  }
-  set value [expr {$value & $mask}]
+  set value    [random_bits $key]
+  set inverted [string match */QN $key]
 
   if {[regexp {\[(\d+)\]([^\[]*)$} $key -> index]} {
     set quarter [expr {$width / 4}]
     set upper   [expr {((1 << (2 * $quarter)) - 1) << (2 * $quarter)}]
     set top     [expr {((1 << $quarter) - 1) << (3 * $quarter)}]
     set held    [expr {$index >= 6 ? $upper : ($index < 2 ? $top : 0)}]
-    set value   [expr {[string match */QN $key] ? $value | $held : $value & ~$held}]
+    set value   [expr {$inverted ? $value | $held : $value & ~$held}]
+  }
+
+  if {[regexp {^(.*)_(bank|set|addr)\[(\d+)\]} $key -> stage field bit]} {
+    if {$field eq "addr"} {
+      set field [expr {$bit < 3 ? "bank" : "set"}]
+      set bit   [expr {$bit < 3 ? $bit : $bit - 3}]
+    }
+  }
+  if {[info exists field] && $bit < 8} {
+    set quarter [expr {$width / 4}]
+    set second  [expr {((1 << $quarter) - 1) << $quarter}]
+    set chosen  [expr {[random_bits "stage $stage"] & $second}]
+    set shared  [random_bits "shared $field $bit"]
+    if {$inverted} {
+      set shared [expr {$shared ^ $mask}]
+    }
+    set value [expr {($value & ~$chosen) | ($shared & $chosen)}]
   }
   return $value
 }

@@ -785,6 +785,26 @@ puts "Check: [llength $targets] changed endpoints, [llength $wrong] wrong after 
 set clear_patterns [netlist::ones $patched(value,eco_scrub_clear_output)]
 set read_patterns  [netlist::ones [expr {$patched(value,eco_scrub_read_select_n_output) ^ $netlist::mask}]]
 puts "Check: of $netlist::width patterns, $clear_patterns clear the scrub count and $read_patterns read it"
+
+# Patterns in which the bypass matches of COR see equal bank and set, from
+# UPD (distance 1) and from WR, whose bank and set are bits 0 to 10 of the
+# line address register
+proc matching {names} {
+  set result $netlist::mask
+  foreach {name other} $names {
+    set result [expr {$result & ~([netlist::leaf_value [register_name $name]/QN] ^ \
+      [netlist::leaf_value [register_name $other]/QN])}]
+  }
+  return [netlist::ones $result]
+}
+set previous {}
+set written  {}
+for {set bit 0} {$bit < 11} {incr bit} {
+  set field [expr {$bit < 3 ? "bank\[$bit\]" : "set\[[expr {$bit - 3}]\]"}]
+  lappend previous u_dir.upd_$field u_dir.cor_$field
+  lappend written "u_dir.mc_line_addr\[$bit\]" u_dir.cor_$field
+}
+puts "Check: COR matches UPD on bank and set in [matching $previous] patterns, WR in [matching $written]"
 foreach endpoint $wrong {
   puts "Check: wrong $endpoint"
 }

@@ -155,11 +155,11 @@ Icarus Verilog, KLayout, and the Debian package `rumur` for `make model`.
 | `make ci` | The test command: lock, design, bench, coverage and mutants by `signoff`, the four-state simulation, the flow through placement with its checks, `signoff --early` on the placed database |
 | `make` | The flow through the hand-off views: GDS, DEF, netlist and SPEF in `build/emmett_dir/final`, Liberty for SS, TT and FF and the abstract LEF in `build/emmett_dir/views` |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `repair`, `final`, `views` | The flow up to the named stage, each stage restarting from the saved database of the one before when its inputs' content has changed |
-| `make signoff` | The flow, the full `signoff run`, and the project's own checks (four-state, scan shift on the final netlist, floorplan, M7 and SLVT checks on the placed and final databases); about seven hours on 8 threads, of which detailed routing took 3 hours 8 minutes in run r06 |
+| `make signoff` | The flow, the full `signoff run`, and the project's own checks (four-state, scan shift on the final netlist, floorplan, M7 and SLVT checks on the placed and final databases), then the ECO stage, its `signoff run` and its scan shift and four-state simulation; about seven hours on 8 threads for the base revision, of which detailed routing took 3 hours 8 minutes in run r06 |
 | `make model` | Both Murphi models (outside CI, about three minutes) |
 | `make eco-src`, `eco-synth` | The scrub revision: a patched copy of `rtl/`, `models/`, `tb/` and `doc/` with its own `design.json` in `build/emmett_dir_eco/src`, and its synthesis with the base settings in `build/emmett_dir_eco/synth` |
-| `make eco-patch`, `eco-route`, `eco-final`, `eco-views` | The ECO stage on the base final database (`ECO_BASE_DB`): netlist patch, placement, clock leaves and chains, incremental routing, fill, GDS and views in `build/emmett_dir_eco` |
-| `make eco-scan-shift`, `eco-fourstate` | Scan shift and four-state simulation on the ECO's final netlist |
+| `make eco-patch`, `eco-route`, `eco-repair`, `eco-final`, `eco-views` | The ECO stage on the base revision's final database, netlist and chain report (from `ECO_BASE_BUILD`, by default `build/emmett_dir`): netlist patch with placement, clock leaves and scan chains, routing of the patched nets with every other net held, then the base repair, final and view stages on `build/emmett_dir_eco` |
+| `make eco-scan-shift`, `eco-fourstate`, `eco-signoff-command` | Scan shift on the ECO's final netlist and chains, four-state simulation of the patched RTL and its synthesized netlist, and `signoff run signoff/emmett_dir_eco.toml` |
 | `make fourstate`, `scan-shift`, `scan-shift-final`, `check-floorplan`, `check-final` | The project's own checks one at a time |
 
 `build/` holds every result. It is not committed and may be a link to a
