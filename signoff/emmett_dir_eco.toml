@@ -26,16 +26,15 @@ gds   = "build/emmett_dir_eco/final/final.gds"
 # ----------------------------------------------------------------------------
 
 # The start is the base revision's final database, which make eco-patch
-# copies in. Base placement, clock tree and pins stay. Only the cells
-# below are new, and no base cell moves.
+# copies in. Base placement, clock tree and pins stay. New cells need no
+# entry, since placement judges only the start's cells.
 [frozen]
 start  = "build/emmett_dir_eco/start/start.odb"
 keep   = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 except = [
-  "eco_*",                 # patch gates and hold buffers
   "u_error.scrub_count*",  # scrub count flops, new clk sinks
 ]
-reason = "eco_* are the gates and hold buffers of the scrub patch, placed beside the cells they connect with every base cell locked; u_error.scrub_count* are the eight flops of SCRUB_COUNT, which join existing clk leaves and scan chains as the only new clock sinks"
+reason = "u_error.scrub_count* are the eight flops of SCRUB_COUNT, the change order's only new clock sinks, which join existing clk leaves and scan chains"
 
 # At most 250 cells added or moved on the base placement
 [[goal]]
