@@ -92,14 +92,31 @@ The open items are these, the first two also in `signoff/pending`:
   (run r06).
 - A marked directory way that takes one more bit flip can decode as
   correctable and lose its mark, a limit of the SEC-DED code.
-- The change order (scrub on correction) stands as patches in `eco/` for
-  the RTL, the interface datasheet and the specification. The bench still
-  checks the base revision's error counts, so with
-  `signoff/emmett_dir_eco.toml` its `errors` run fails 9 checks, and
-  coverage and mutants cannot run. The ECO stage (`make eco-patch` to
-  `eco-views`) was tried on the r06 database only (record r09_scrub_eco):
-  its patch added 1,069 cells against the limit of 250, and routing and
-  sign-off of the ECO database have not been run.
+- The scrub revision is not signed off; section "Scrub revision" below
+  gives its state.
+
+## Scrub revision
+
+The change order (scrub on correction) is a second revision of the same
+block. Its RTL, bench and document changes are patches in `eco/`, which
+`make eco-src` applies to a copy, and the ECO stage turns the base
+revision's final database into the scrub revision's (`make eco-patch` to
+`eco-views`). The stage was run on the base flow of run r11 (commit
+66cbf3a) up to its clock tree database only, because that run's detailed
+routing had not finished (record r12_scrub_eco_on_r11). The table below
+gives what is closed and what is open.
+
+| Item | State | Commit, run |
+|---|---|---|
+| Bench (16 runs), coverage, mutants on the patched sources | pass: 16 of 16, 3 of 3, 2 of 2 | 3ede32c, r12 |
+| Four-state simulation, patched RTL and its synthesized netlist | pass: 34 of 34 each | ddf0d5c, r12 |
+| Patch on the r11 clock tree database | 76 cells added (8 flops, 5 hold buffers), 0 moved, against at most 250; 540 changed endpoints, 0 wrong by signature | 792f821, r12 |
+| New flops on existing clock leaves and scan chains | 8 flops on 2 `clk` leaves, all in chain 17, now 472 flops of at most 500 | 792f821, r12 |
+| Scan shift through the patched chains | pass: 65 of 65, 14,459 flops | 19b23d9, r12 |
+| `signoff` `rtl` on the patched netlist | pass, 378 of 48,568 points on random cycles | 792f821, r12 |
+| `signoff` `equiv` on the patched netlist | open: 234 registers and 184 macro inputs undecided (`signoff/pending`) | ddf0d5c, r12 |
+| Routing of the patched nets, repair, final and views stages | written, not run on the design; routing tried on the ORFS example `gcd` only | 6da5f1e |
+| Full `signoff run signoff/emmett_dir_eco.toml` | not run | |
 
 ## Targets and results
 
