@@ -151,13 +151,14 @@ The logic checks ran on that layout, whose netlist is the patched one,
          fail listed: 1 frozen.except names that match no change: eco_*
          note: clock_tree: frozen.except allows 8 changes
 
-The undecided registers are the UPD stage's read set and its bypassed
-terms (``source_ways``, 192 bits), and the undecided macro inputs are the
-check bits of the write data. Both lie behind the bypass selects that the
-store term changes. The resynthesized netlist maps that logic afresh,
-while the patched one keeps the base revision's gates, which is the likely
-reason that the prover finds no common points inside it. This has not been
-traced. No compare point was found to differ. The
+The undecided registers are the UPD stage's read set and the terms taken
+from it (``source_ways``, 192 bits, and ``candidate``), with the read
+error flags and marks, and the undecided macro inputs are check bits of
+the write data (bits 57 to 62 of each way). The resynthesized netlist maps
+the whole block afresh, while the patched one keeps the base revision's
+gates. Where both map the same SEC-DED logic into different XOR trees,
+the prover may find no common points inside them. That is the likely
+reason, and it has not been traced. No compare point was found to differ. The
 ``frozen`` run used the patched database before fill, and ``eco_*`` has
 since left the exceptions, since new cells need none (commit 140e1d1).
 
