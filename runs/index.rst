@@ -19,7 +19,7 @@ wrote them. The figures of r08 are the repair stage's own, taken before its
 detailed routing, with extracted parasitics for the routed nets and
 placement estimates for the nets that it changed. The slacks of r12 are
 the ECO patch step's worst slacks through the new cells only, with
-placement parasitics on the r11 clock tree database.
+placement parasitics on the r11 final database.
 
 =====  =========  ==============  ========  ========  =========  ==========  =====  ==========  =========================
 Run    Commit     Stage           WNS ps    TNS ps    Hold ps    Overflow    DRC    Area um2    Record
@@ -33,5 +33,5 @@ r06    5948101    sign-off        -112.0    -17,000   -10.2      0           0  
 r07    1d8eb89    clock tree      +10.4     0         +10.0      n/a         n/a    n/a         r07_frozen_clock_tree.rst
 r08    e2a2ece    timing repair   +14.3     0         +7.1       n/a         n/a    n/a         r08_timing_eco.rst
 r09    f4bb308    ECO patch       n/a       n/a       n/a        n/a         n/a    n/a         r09_scrub_eco.rst
-r12    792f821    ECO patch       +21.8     n/a       +8.6       n/a         n/a    n/a         r12_scrub_eco_on_r11.rst
+r12    37d8f0d    ECO patch       +20.4     n/a       +8.6       n/a         n/a    n/a         r12_scrub_eco_on_r11.rst
 =====  =========  ==============  ========  ========  =========  ==========  =====  ==========  =========================

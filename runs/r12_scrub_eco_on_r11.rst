@@ -8,17 +8,20 @@ r12 Scrub ECO stage on the r11 databases
 
 Run r12 took the change order (scrub on correction) through the ECO stage
 on the databases of run r11, the base revision's full flow at commit
-66cbf3a. The r11 detailed routing was still in its third iteration when
-this record was written, so the stage ran on the r11 clock tree database
-only, and the routing, repair, final and view steps and the full sign-off
-have not run on an r11 database. The stage ran with these settings::
+66cbf3a. The stage was first run on the r11 clock tree database, while
+r11 was still routing, and then on the r11 final database. On the final
+database the patch and the routing ran; the repair, final and view steps,
+the full sign-off and the scan shift on the final netlist had not run when
+this record was written. The stage ran with these settings::
 
    make eco-src eco-synth
    make eco-patch ECO_BASE_BUILD=build/r11 ECO_BASE_DB=build/r11/cts/cts.odb ECO_THREADS=3
+   make eco-patch eco-route eco-repair eco-final ECO_BASE_BUILD=build/r11 ECO_THREADS=6
 
 ``build/r11`` held copies of the r11 synthesized netlist, the chain report
-of its placement and its clock tree database. The final figures of the
-patch come from commit 792f821.
+of its placement, its clock tree database and its final database. The
+runs on the final database started at commit 37d8f0d, whose scripts are
+those of commit 792f821.
 
 1. Cause and fix
 ================
@@ -119,7 +122,39 @@ The table below compares the database before and after the patch.
      - 
      - 65 of 65 passed
 
-3. Checks that ran
+3. Patch and routing of the r11 final database
+==============================================
+
+On the final database the patch gave the same cells and places as on the
+clock tree database, and took out the fill under the new cells. It took
+12 minutes on 6 threads::
+
+   Patch: worst max slack at the slow corner through the new cells 20.4 ps at u_dir.encoded[34]$_DFF_P_/D
+   Patch: worst min slack at the fast corner through the new cells 8.6 ps at u_error.scrub_count[0]$_SDFFE_PP0P_/D
+   Patch: 76 cells added, 0 base cells moved, 370 fill cells under new cells removed, 880443 put back
+   Check: 540 changed endpoints, 0 wrong after the patch, 0 of the 0 that differed before the patch still differ
+
+The routing step routed the 137 patched nets globally and held every
+other routed net::
+
+   Route: 137 patched nets routed globally
+   Route: 287 nets without wires, 67431 nets held as fixed shapes
+
+The detailed router's pin access took 2 minutes 9 seconds, and its first
+pass 1 minute 5 seconds at 7.3 GB on 6 threads, against about 40 minutes
+at up to 36 GB on 12 threads for the first pass of the r11 route::
+
+   [INFO DRT-0199]   Number of violations = 169.
+   [INFO DRT-0267] cpu time = 00:05:35, elapsed time = 00:01:05, memory = 7307.92 (MB), peak = 7913.70 (MB)
+   [INFO DRT-0199]   Number of violations = 18.
+   [INFO DRT-0199]   Number of violations = 7.
+
+From the fourth pass on, 3 markers stayed, and each pass took about 25
+seconds. When this record was written the first attempt was in its 43rd
+pass. The stage then releases the held nets that the markers name to a
+second attempt (section 1), which has not run on the design.
+
+4. Checks that ran
 ==================
 
 The sign-off's function checks ran on the patched sources with
@@ -151,6 +186,15 @@ The logic checks ran on that layout, whose netlist is the patched one,
          fail listed: 1 frozen.except names that match no change: eco_*
          note: clock_tree: frozen.except allows 8 changes
 
+Gate simulation, structure and crossings ran on the same layout with the
+configuration of commit 140e1d1 and passed. Gate simulation ran the 12 bench runs, the
+``scrub`` run among them, on the synthesized and on the patched netlist,
+each from four start states::
+
+   PASS  gatesim      24 of 24 items passed, 1153 s
+   PASS  structure    7 of 7 items passed, 54 s
+   PASS  crossings    4 of 4 items passed, 140 s
+
 The undecided registers are the UPD stage's read set and the terms taken
 from it (``source_ways``, 192 bits, and ``candidate``), with the read
 error flags and marks, and the undecided macro inputs are check bits of
@@ -168,17 +212,21 @@ that left out the read term of bit 7 stopped with::
    Check: wrong u_ctl.axi_rdata[7]$_SDFFCE_PN0P_/D
    Error: patch_bad.tcl, 793 1 endpoints of the patched database differ from the patched netlist
 
-4. What failed or was not run
+5. What failed or was not run
 =============================
 
 - ``equiv`` fails on 234 registers and 184 macro inputs that it leaves
   undecided, so the ECO netlist is not proved equivalent to the changed
   RTL. ``rtl`` and the patch's own signatures (540 changed endpoints, 0
   wrong) find no difference.
-- No r11 routed or final database existed in time. The routing step
-  (``make eco-route``), the repair, final and view stages on the ECO
-  folder, the full sign-off run and the scan shift on the final netlist
-  have not run on the design. The routing step has run only on ``gcd``.
-- The removal of base fill under new cells, and the ``frozen`` items that
-  it touches, have not run, because the clock tree database has no fill.
+- The r11 final database came at 13:59, and the routing of the patched
+  nets had not ended when this record was written (section 3). The
+  repair, final and view stages on the ECO folder, the full sign-off run
+  (``signoff run signoff/emmett_dir_eco.toml``) and the scan shift on the
+  ECO's final netlist have not run on it, so the routed scrub revision has
+  no DRC, LVS, timing or ``frozen`` result. The sign-off checks of section
+  4 ran on the patched clock tree database, filled and written by the
+  final stage without routing.
+- The removal of base fill under new cells has run (370 fill cells), but
+  the ``frozen`` items that it touches have not.
 - Timing through the new cells rests on placement parasitics.

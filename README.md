@@ -101,10 +101,12 @@ The change order (scrub on correction) is a second revision of the same
 block. Its RTL, bench and document changes are patches in `eco/`, which
 `make eco-src` applies to a copy, and the ECO stage turns the base
 revision's final database into the scrub revision's (`make eco-patch` to
-`eco-views`). The stage was run on the base flow of run r11 (commit
-66cbf3a) up to its clock tree database only, because that run's detailed
-routing had not finished (record r12_scrub_eco_on_r11). The table below
-gives what is closed and what is open.
+`eco-views`). The stage was run on the clock tree database of run r11,
+the base flow at commit 66cbf3a, and then on its final database, whose
+routing had not ended when it was recorded (record r12_scrub_eco_on_r11).
+The `signoff` checks below ran on the patched clock tree database, filled
+and written out by the final stage without routing. The table below gives
+what is closed and what is open.
 
 | Item | State | Commit, run |
 |---|---|---|
@@ -113,9 +115,13 @@ gives what is closed and what is open.
 | Patch on the r11 clock tree database | 76 cells added (8 flops, 5 hold buffers), 0 moved, against at most 250; 540 changed endpoints, 0 wrong by signature | 792f821, r12 |
 | New flops on existing clock leaves and scan chains | 8 flops on 2 `clk` leaves, all in chain 17, now 472 flops of at most 500 | 792f821, r12 |
 | Scan shift through the patched chains | pass: 65 of 65, 14,459 flops | 19b23d9, r12 |
+| `signoff` `gatesim` on the synthesized and the patched netlist | pass: 24 of 24 (12 bench runs each, `scrub` among them, from 4 start states) | 140e1d1, r12 |
+| `signoff` `structure`, `crossings` on the patched netlist | pass: 7 of 7, 4 of 4 | 140e1d1, r12 |
 | `signoff` `rtl` on the patched netlist | pass, 378 of 48,568 points on random cycles | 792f821, r12 |
 | `signoff` `equiv` on the patched netlist | open: 234 registers and 184 macro inputs undecided (`signoff/pending`) | ddf0d5c, r12 |
-| Routing of the patched nets, repair, final and views stages | written, not run on the design; routing tried on the ORFS example `gcd` only | 6da5f1e |
+| Patch of the r11 final database | 76 cells added, 0 moved, 370 fill cells under them removed; 540 changed endpoints, 0 wrong | 37d8f0d, r12 |
+| Routing of the patched nets on the r11 final database | 137 nets routed, 67,431 held; first pass 1 minute 5 seconds at 7.3 GB, 3 markers left in the first attempt; not finished when recorded | 37d8f0d, r12 |
+| Repair, final and views stages on the ECO folder | not run on a routed database | |
 | Full `signoff run signoff/emmett_dir_eco.toml` | not run | |
 
 ## Targets and results
