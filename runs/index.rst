@@ -17,7 +17,9 @@ from the sign-off report with extracted parasitics, and ``runs/signoff.csv``
 holds the main figures of the last run with ``--record``, as the command
 wrote them. The figures of r08 are the repair stage's own, taken before its
 detailed routing, with extracted parasitics for the routed nets and
-placement estimates for the nets that it changed.
+placement estimates for the nets that it changed. Those of r10 are the
+global route stage's estimates, and its DRC count is the detailed router's
+after its third iteration, where the run was lost.
 
 =====  =========  ==============  ========  ========  =========  ==========  =====  ==========  =========================
 Run    Commit     Stage           WNS ps    TNS ps    Hold ps    Overflow    DRC    Area um2    Record
@@ -30,4 +32,5 @@ r05    7e58d60    detailed route  n/a       0         n/a        0           n/a
 r06    5948101    sign-off        -112.0    -17,000   -10.2      0           0      37,318      r06_first_gds.rst
 r07    1d8eb89    clock tree      +10.4     0         +10.0      n/a         n/a    n/a         r07_frozen_clock_tree.rst
 r08    e2a2ece    timing repair   +14.3     0         +7.1       n/a         n/a    n/a         r08_timing_eco.rst
+r10    ff7a007    detailed route  +10.1     0         +2.0       0           3,145  n/a         r10_frozen_route.rst
 =====  =========  ==============  ========  ========  =========  ==========  =====  ==========  =========================
