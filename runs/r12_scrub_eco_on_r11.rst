@@ -149,10 +149,11 @@ at up to 36 GB on 12 threads for the first pass of the r11 route::
    [INFO DRT-0199]   Number of violations = 18.
    [INFO DRT-0199]   Number of violations = 7.
 
-From the fourth pass on, 3 markers stayed, and each pass took about 25
-seconds. When this record was written the first attempt was in its 43rd
-pass. The stage then releases the held nets that the markers name to a
-second attempt (section 1), which has not run on the design.
+From the fourth pass on, 3 to 10 markers stayed, and each pass took about
+25 seconds at first and up to two minutes later. When this record was
+written the first attempt was in its 55th pass of at most 64. The stage
+then releases the held nets that the markers name to a second attempt
+(section 1), which has not run on the design.
 
 4. Checks that ran
 ==================

@@ -120,7 +120,7 @@ what is closed and what is open.
 | `signoff` `rtl` on the patched netlist | pass, 378 of 48,568 points on random cycles | 792f821, r12 |
 | `signoff` `equiv` on the patched netlist | open: 234 registers and 184 macro inputs undecided (`signoff/pending`) | ddf0d5c, r12 |
 | Patch of the r11 final database | 76 cells added, 0 moved, 370 fill cells under them removed; 540 changed endpoints, 0 wrong | 37d8f0d, r12 |
-| Routing of the patched nets on the r11 final database | 137 nets routed, 67,431 held; first pass 1 minute 5 seconds at 7.3 GB, 3 markers left in the first attempt; not finished when recorded | 37d8f0d, r12 |
+| Routing of the patched nets on the r11 final database | 137 nets routed, 67,431 held; first pass 1 minute 5 seconds at 7.3 GB, 3 to 10 markers left from the fourth pass on; not finished when recorded | 37d8f0d, r12 |
 | Repair, final and views stages on the ECO folder | not run on a routed database | |
 | Full `signoff run signoff/emmett_dir_eco.toml` | not run | |
 
