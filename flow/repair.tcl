@@ -264,5 +264,23 @@ if {![clean $result]} {
   puts "Repair: timing or slew still misses, see $report/repair.rpt"
 }
 
-save_stage repair
 report_design_area
+
+# Extraction drops the router's patches from the wires (run r11 lost them
+# and broke the M2 and V1 rules of the deck), so the swaps are made again
+# on a fresh copy of the routed database, which is saved as this stage's.
+set routed [odb::dbDatabase_create]
+odb::read_db $routed $build/route/route.odb
+set routed_block [[$routed getChip] getBlock]
+set count 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[dict get $masters [$inst getName]] eq $master} continue
+  [$routed_block findInst [$inst getName]] swapMaster [$routed findMaster $master]
+  incr count
+}
+if {$count != $swapped} {
+  error "$count of $swapped threshold swaps reached the routed database"
+}
+file mkdir $build/repair
+odb::write_db $routed $build/repair/repair.odb
