@@ -36,5 +36,6 @@ r07    1d8eb89    clock tree      +10.4     0         +10.0      n/a         n/a
 r08    e2a2ece    timing repair   +14.3     0         +7.1       n/a         n/a    n/a         r08_timing_eco.rst
 r09    f4bb308    ECO patch       n/a       n/a       n/a        n/a         n/a    n/a         r09_scrub_eco.rst
 r10    ff7a007    detailed route  +10.1     0         +2.0       0           3,145  n/a         r10_frozen_route.rst
+r11    66cbf3a    sign-off        +1.3      0         -8.0       0           27,057 36,514      r11_signoff_run.rst
 r12    37d8f0d    ECO patch       +20.4     n/a       +8.6       n/a         n/a    n/a         r12_scrub_eco_on_r11.rst
 =====  =========  ==============  ========  ========  =========  ==========  =====  ==========  =========================

@@ -1,16 +1,16 @@
 name,figure,value
 emmett_dir,bench_ordered_per_cycle,1
 emmett_dir,bench_uncontended_latency_cycles,10
-emmett_dir,cell_area_um2,11228.7
+emmett_dir,cell_area_um2,10425
 emmett_dir,core_area_um2,67919.3
 emmett_dir,die_area_um2,69056.3
 emmett_dir,excepted_endpoints,16
 emmett_dir,exceptions,10
-emmett_dir,hold_slack_ns,-0.010187
+emmett_dir,hold_slack_ns,-0.008001
 emmett_dir,max_delays_ns,3
 emmett_dir,period_ns,1
-emmett_dir,power_mw,201.234
-emmett_dir,setup_slack_ns,-0.111981
-emmett_dir,synth_cells,49570
-emmett_dir,timed_endpoints,65904
-emmett_dir,wire_length_um,982342
+emmett_dir,power_mw,197.867
+emmett_dir,setup_slack_ns,0.001282
+emmett_dir,synth_cells,49381
+emmett_dir,timed_endpoints,65910
+emmett_dir,wire_length_um,1.08833e+06
