@@ -8,9 +8,9 @@ the commit markers, forwards, invalidations and memory notices to all
 affected sockets in one cycle, so every socket sees one order. The block is
 SystemVerilog RTL, implemented flat in ASAP7 at 1.0 GHz with 24 SRAM macros.
 
-![Routed layout, run r06](doc/layout.png)
+![Routed layout, run r11](doc/layout.png)
 
-The picture is the routed block of run r06: M3 green, M4 blue, M5 red, M6
+The picture is the routed block of run r11: M3 green, M4 blue, M5 red, M6
 orange and M7 purple, with the 24 SRAM macros drawn as grey boxes. It is
 written by the final stage (`flow/final.tcl`).
 
@@ -20,44 +20,44 @@ The design is not signed off. The RTL is frozen at commit d90fee1, with the
 outline fixed from its synthesis (specification, section 6.1): core
 290.142 x 234.090 um, die 292.302 x 236.250 um (69,056.3 um2).
 
-The first full pass, run r06, took the clock-tree database of the RTL before
-the freeze (commit 7e58d60) through routing to GDS, and `signoff run` was run
-on it in full at commit 5948101. Routing is clean, and the function, logic,
-layout and deck checks pass. Timing and slew do not. The frozen RTL differs
-from the routed one only in the reset synchronizer and the AXI ready logic
-(a clk reset now enters on the fifth edge and holds the AXI ready outputs
-low through it), and has been taken through placement but not yet routed.
+Run r11 is the first `make signoff` of the frozen RTL from a clean clone
+with an empty build folder, at commit 66cbf3a (record r11_signoff_run in
+`runs/`). It took 5 hours 37 minutes on this 15-core, 48 GB machine, against a
+target of 4.5 hours, of which detailed routing took 2 hours 41 minutes at a
+peak of 36.5 GB. Global routing ended with no overflow after 9 extra
+iterations and detailed routing with no violation. Setup is met at every
+corner. The table below gives the verdict of each check of that run.
 
-The table below gives the verdict of each check of that run (record
-r06_first_gds in `runs/`). Sixteen checks failed only because the pending
-list still named them as not run; every item under them passed, and those
-rows are gone.
-
-| Check | State at run r06 |
+| Check | State at run r11 |
 |---|---|
-| design, size, bench, coverage, mutants | pass; coverage lines 100%, branches 99.2% |
-| gatesim, equiv, rtl, crossings | every item passes (44 runs on each netlist) |
-| placement, macros, grid, routing, antenna | every item passes; 0 router violations |
-| power, ir | pass; 201.2 mW, static drop 1.48% |
-| drc, lvs | every item passes; the deck ran on 144 of 720 windows |
-| corners, parasitics, clocks, sdc, constrained, exceptions, goals | pass |
-| structure | open: 49 constant outputs and 14 unread inputs, all by design; they are now listed under `[[allow]]`, which no run has judged yet |
-| slack | open: setup -112.0 ps at SS (563 endpoints), hold -10.2 ps at FF (9 endpoints) |
-| electrical | open: slew over 320 ps on 98 pins at SS |
+| design, size, structure, bench, coverage, mutants | pass; the `[[allow]]` entries of `structure` (49 constant outputs, 14 unread inputs) all stand |
+| equiv, rtl, gatesim, crossings | pass |
+| placement, grid, macros, power, corners, parasitics | pass |
+| clocks, sdc, constrained, exceptions, ir, goals, faults | pass; static drop 1.48%, port skew 39.8 ps, 197.9 mW |
+| routing | fail: 754 M2, 4,797 M3, 2,029 M4 and 769 M5 corner spacing markers and others from the command's own router check, which notes that no wire has a patch |
+| slack | open: setup met at SS (+1.3 ps), TT and FF; hold met at SS (+1.0 ps), -8.0 ps at FF on 17 endpoints, -2.6 ps at TT on 2 |
+| electrical | open: the scan enable distribution breaks the 320 ps slew limit on 25 pins at SS, 24 at FF |
+| drc | fail: 27,057 markers in the deck's 144 of 720 windows (24,924 of them V1 enclosure by M2), and the 17 missing wires below |
+| lvs | fail: 17 M2 wire ends of the database are missing from the GDS |
+| lock | not compared in the clone, which has no lock beside it |
 
-The project's own checks ran on the same database: floorplan and M7 checks
-on the placed and final databases (every M7 shape of the 75,477 routed nets
-outside the reserved bands), SLVT share, the scan shift through all 32
-chains of the final netlist, and the four-state simulation of the RTL and
-the synthesized netlist. All pass: 111 of 111 floorplan items on the final
-database, SLVT 9.2%, the scan shift 65 of 65 over 14,451 flops, and the
-four-state simulation 34 of 34 on each.
+The project's own checks of the same run all pass: the four-state
+simulation (34 of 34 on the RTL and on the synthesized netlist), the scan
+shift through all 32 chains of the final netlist (65 of 65), the floorplan
+and M7 checks on the placed and final databases (111 of 111 each) and the
+SLVT share (10.2%).
 
-On the frozen RTL, the bench (11 runs), mutants (30 of 30), coverage (lines
-592 of 592, branches 251 of 251), gate simulation of the synthesized netlist
-(44 runs), the four-state simulation, placement with the floorplan checks
-(111 of 111), the scan shift (65 of 65) and `signoff --early` pass. Its
-clock tree stage (run r07) stopped on the port register check below.
+The command's verdict was `SIGNOFF FAIL emmett_dir (not signed off): 23
+passed; failed: routing, drc, lvs; open: slack, electrical`. The routing,
+deck and GDS failures came from the repair stage, which was new in this
+run. It extracts the routed wires, and extraction rewrites each wire
+without the router's patches, so the database that it saved had lost
+them. The repair stage now makes its threshold swaps again on a fresh copy
+of the routed database and saves that (commit f7e850e). On the routed
+database of r11, the repair and final stages of that commit and `signoff
+run --only drc,lvs` then passed, with 0 deck markers and no wire missing
+from the GDS. The command's router check (`routing`) was not run on that
+database, and the full sign-off has not been run again with the change.
 
 The bench's pick order sweep (`+test=age_order`) picks every one of the
 2,744 ordered pairs of window entries of different ports while the other
@@ -67,33 +67,37 @@ and must complete by the reference model. The `[[fault]]` entry of
 `signoff/emmett_dir.toml` silences those requests, and the `errors` run
 fails on it. These results come from `signoff run signoff/emmett_dir.toml
 --only lock,design,bench,coverage,mutants` and `--only faults` at commit
-9a144bb, where the longest bench run (`age_order`) took 1.1 s.
+9a144bb.
 
-The open items are these, the first two also in `signoff/pending`:
+The open items are these, the first ones also in `signoff/pending`:
 
-- Setup at the slow corner misses by up to 112 ps on 563 endpoints, 524 of
-  them the bank macros' write data inputs. The macros are clocked up to
-  131 ps ahead of the registers there, against a planned lead of 60 ps, and
-  the write data paths carry slews of up to 270 ps (run r06). The timing
-  repair stage on the routed database (`flow/repair.tcl`) met setup and
-  hold on that database by estimate, but its detailed routing of the
-  changes was stopped at 33 GB of memory, so no repaired database exists
-  yet (run r08).
-- Hold misses on 9 endpoints at the fast corner, by 10 ps at worst, on scan
-  inputs fed from the `scan_in` ports (run r06).
-- The hold repair after the first clock tree inserted 15,349 buffers,
-  12,110 of them on scan links between clock branches (run r06 record).
-  With the chains grouped by clock gate, the tree of the frozen RTL needed
-  6,019 (run r07), but that stage stopped on its own check: side edge port
-  registers lie up to 33.1 ps from the mean arrival, over its bound of
-  30 ps.
-- Global routing needs 27 extra iterations for overflow in the central band
-  and the west side strip, and detailed routing took 3 hours 8 minutes
-  (run r06).
+- Hold at FF misses by up to 8.0 ps on 17 endpoints (run r11): scan links
+  from an SDFH output straight to the next flop's scan input, and scan
+  inputs fed from the `scan_in` ports, where the routed tree clocks the
+  capturing flop up to 45 ps after the launching one. The global route
+  repair holds 12 ps of hold margin on placement estimates. A trial of
+  hold-driven threshold swaps on the routed database (branch
+  `repair_swaps`) did not reach them, since no cell on those paths could
+  take a slower flavour and keep 25 ps of setup slack.
+- The scan enable distribution breaks the slew limit on 25 pins (run r11),
+  where one BUFx10 drives 36 buffer inputs; the repair after global
+  routing aimed 15% below the limit on placement estimates.
+- The routing, deck and GDS checks, above, until a full run confirms the
+  fix of the repair stage.
+- The macro clock lead does not hold its window after routing: bank 2 is
+  clocked 98 ps before the mean register arrival at SS in the sign-off of
+  r11, against the specification's 35 to 85 ps and the 45 to 80 ps that
+  the clock tree stage measured. It carries the worst setup path (+1.3 ps,
+  error injection into the write data). The other macros were not read.
+- `make signoff` takes longer than the 4.5-hour target; detailed routing
+  alone took 2 hours 41 minutes in r11, and its first two iterations
+  1 hour 35 minutes.
 - A marked directory way that takes one more bit flip can decode as
   correctable and lose its mark, a limit of the SEC-DED code.
 - The scrub revision is not signed off; section "Scrub revision" below
-  gives its state.
+  gives its state. Its stage ran on the r11 final database, which lacks
+  the router's patches, so its routing must be run again on a repaired
+  base.
 
 ## Scrub revision
 
@@ -132,20 +136,21 @@ have a typical timing view only.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock, setup at SS | 1.0 GHz, slack at least 0 | -112.0 ps, 563 endpoints | run r06, sign-off |
-| Hold at SS, TT and FF | slack at least 0 | -6.6, -7.2, -10.2 ps | run r06, sign-off |
-| Sustained rate, random addresses | at least 0.9 a cycle | 1.00 a cycle | bench `workload`, run r06 |
-| Uncontended latency | at most 13 cycles | 10 cycles | bench `latency`, run r06 |
-| SLVT share | at most 32% | 9.2% of 73,288 cells | run r06, final database |
+| Clock, setup at SS | 1.0 GHz, slack at least 0 | +1.3 ps | run r11, sign-off |
+| Hold at SS, TT and FF | slack at least 0 | +1.0, -2.6, -8.0 ps | run r11, sign-off |
+| Sustained rate, random addresses | at least 0.9 a cycle | 1.00 a cycle | bench `workload`, run r11 |
+| Uncontended latency | at most 13 cycles | 10 cycles | bench `latency`, run r11 |
+| SLVT share | at most 32% | 10.2% of 64,752 cells | run r11, final database |
 | Starting utilization | 50% | 50.0% (49.96%) | frozen RTL, commit d90fee1 |
 | Outline | rectangle, aspect 1:1 to 1.25:1 | core 290.142 x 234.090 um, aspect 1.239 | frozen RTL |
-| Cells | about 50,000 | 49,570 synthesized, 73,288 placed | run r06 |
-| Scan chains | at most 500 flops | 32 chains, at most 465 | run r06 |
-| Port registers on the side edges | within 50 ps of the mean | port skew 24.0 ps | run r06, sign-off `clocks` |
-| Static IR drop | at most 3% | 1.48% | run r06, sign-off |
-| M7 reservation | a third of the tracks free | 33.6% of the tracks in bands, no block metal in them | run r06, final database |
-| Global-route overflow | none | 0 | run r06 |
-| SRAM pins and DRC | every pin reached, no violation | 0 router violations, 0 DRC violations | run r06, sign-off |
+| Cells | about 50,000 | 49,381 synthesized, 64,752 placed | run r11 |
+| Scan chains | at most 500 flops | 32 chains, at most 465 | run r11 |
+| Port registers on the side edges | within 50 ps of the mean | port skew 39.8 ps | run r11, sign-off `clocks` |
+| Static IR drop | at most 3% | 1.48% | run r11, sign-off |
+| M7 reservation | a third of the tracks free | 33.6% of the tracks in bands, no block metal in them | run r11, final database |
+| Global-route overflow | none | 0, after 9 extra iterations | run r11 |
+| SRAM pins and DRC | every pin reached, no violation | 0 router violations; 27,057 deck markers in r11, 0 with the repair stage of commit f7e850e on the r11 routed database | run r11 |
+| `make signoff` run time | about 4.5 hours | 5 h 37 min, of which detailed routing 2 h 41 min and `signoff run` 1 h 31 min | run r11 |
 
 ## Repository
 
@@ -178,7 +183,7 @@ Icarus Verilog, KLayout, and the Debian package `rumur` for `make model`.
 | `make ci` | The test command: lock, design, bench, coverage and mutants by `signoff`, the four-state simulation, the flow through placement with its checks, `signoff --early` on the placed database |
 | `make` | The flow through the hand-off views: GDS, DEF, netlist and SPEF in `build/emmett_dir/final`, Liberty for SS, TT and FF and the abstract LEF in `build/emmett_dir/views` |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `repair`, `final`, `views` | The flow up to the named stage, each stage restarting from the saved database of the one before when its inputs' content has changed |
-| `make signoff` | The flow, the full `signoff run`, and the project's own checks (four-state, scan shift on the final netlist, floorplan, M7 and SLVT checks on the placed and final databases), then the ECO stage, its `signoff run` and its scan shift and four-state simulation; about seven hours on 8 threads for the base revision, of which detailed routing took 3 hours 8 minutes in run r06 |
+| `make signoff` | The flow, the full `signoff run`, and the project's own checks (four-state, scan shift on the final netlist, floorplan, M7 and SLVT checks on the placed and final databases), then the ECO stage, its `signoff run` and its scan shift and four-state simulation; 5 hours 37 minutes for the base revision in run r11 (8 threads, 12 for detailed routing, which took 2 hours 41 minutes); the ECO steps were not part of that run |
 | `make model` | Both Murphi models (outside CI, about three minutes) |
 | `make eco-src`, `eco-synth` | The scrub revision: a patched copy of `rtl/`, `models/`, `tb/` and `doc/` with its own `design.json` in `build/emmett_dir_eco/src`, and its synthesis with the base settings in `build/emmett_dir_eco/synth` |
 | `make eco-patch`, `eco-route`, `eco-repair`, `eco-final`, `eco-views` | The ECO stage on the base revision's final database, netlist and chain report (from `ECO_BASE_BUILD`, by default `build/emmett_dir`): netlist patch with placement, clock leaves and scan chains, routing of the patched nets with every other net held, then the base repair, final and view stages on `build/emmett_dir_eco` |
