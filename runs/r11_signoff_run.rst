@@ -201,7 +201,7 @@ reader's joined paths gave the same M2 geometry.
 The repair stage now makes its swaps again on a fresh copy of the routed
 database and saves that (commit f7e850e). On the routed database of r11,
 the repair stage of that commit, the final stage and ``signoff run --only
-drc,lvs`` gave the results below. The final stage streamed with no
+drc,lvs`` and ``--only routing`` gave the results below. The final stage streamed with no
 warning. The command's own router check (``routing``) had found the same
 cause in r11::
 
@@ -220,8 +220,8 @@ cause in r11::
      - fail, 17 wires missing from the GDS
      - pass, 7 of 7
    * - ``routing``
-     - fail, 17 of 22 items
-     - not run
+     - fail, 5 of 22 items
+     - pass, 6 of 6
 
 Sign-off
 ========

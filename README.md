@@ -55,9 +55,9 @@ without the router's patches, so the database that it saved had lost
 them. The repair stage now makes its threshold swaps again on a fresh copy
 of the routed database and saves that (commit f7e850e). On the routed
 database of r11, the repair and final stages of that commit and `signoff
-run --only drc,lvs` then passed, with 0 deck markers and no wire missing
-from the GDS. The command's router check (`routing`) was not run on that
-database, and the full sign-off has not been run again with the change.
+run --only drc,lvs` and `--only routing` then passed, with 0 deck markers,
+no wire missing from the GDS and 6 of 6 router check items. The full
+sign-off has not been run again with the change.
 
 The bench's pick order sweep (`+test=age_order`) picks every one of the
 2,744 ordered pairs of window entries of different ports while the other
@@ -149,7 +149,7 @@ have a typical timing view only.
 | Static IR drop | at most 3% | 1.48% | run r11, sign-off |
 | M7 reservation | a third of the tracks free | 33.6% of the tracks in bands, no block metal in them | run r11, final database |
 | Global-route overflow | none | 0, after 9 extra iterations | run r11 |
-| SRAM pins and DRC | every pin reached, no violation | 0 router violations; 27,057 deck markers in r11, 0 with the repair stage of commit f7e850e on the r11 routed database | run r11 |
+| SRAM pins and DRC | every pin reached, no violation | 0 router violations; 27,057 deck markers in r11, 0 with the repair stage of commit f7e850e on the r11 routed database (`drc`, `lvs` and `routing` only) | run r11 |
 | `make signoff` run time | about 4.5 hours | 5 h 37 min, of which detailed routing 2 h 41 min and `signoff run` 1 h 31 min | run r11 |
 
 ## Repository
