@@ -201,8 +201,8 @@ reader's joined paths gave the same M2 geometry.
 The repair stage now makes its swaps again on a fresh copy of the routed
 database and saves that (commit f7e850e). On the routed database of r11,
 the repair stage of that commit, the final stage and ``signoff run --only
-drc,lvs`` and ``--only routing`` gave the results below. The final stage streamed with no
-warning. The command's own router check (``routing``) had found the same
+drc,lvs`` and ``--only routing`` gave the results below. The final stage
+streamed with no warning. The command's own router check (``routing``) had found the same
 cause in r11::
 
    note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
