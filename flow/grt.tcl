@@ -51,18 +51,45 @@ report_checks -path_delay min -scenes fast -format slack_only
 # the step to extracted wires: slew missed the limit on 98 pins at sign-off
 # after a repair without margin (run r06), and hold from the ports reads 4
 # to 7 ps better in a session with both corners than at sign-off (run r08).
+
+# The resizer leaves a net under case analysis alone, so the scan enable
+# tree, held low by the functional constraints, kept 25 pins over the slew
+# limit at sign-off (run r11). The enable is freed for the repair. Both
+# sign-off modes hold it constant, so no path from it is ever timed there,
+# and the false path keeps its 1 GHz paths (232 ps short at the clock gates'
+# SE pins on the r11 global routes) out of the repair.
+unset_case_analysis [get_ports $scan_enable_port]
+set_false_path -from [get_ports $scan_enable_port]
+
 repair_design -slew_margin 15 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -resistance_aware
 
+# Hold is repaired to a margin and then read again on the new routes. In
+# run r11 the repair reached +12.0 ps at FF, legalization and rerouting of
+# the 922 buffers left +2.0 ps, and extraction at sign-off -8.0 ps on the
+# scan links. The margin therefore covers both steps, and a round repeats
+# while the rerouted slack stays under the step to extraction.
+set hold_margin   25
+set hold_floor    12
+set hold_rounds   3
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 10
-repair_timing -hold -setup_margin 10 -hold_margin 12 -max_buffer_percent 40
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -resistance_aware -congestion_report_file $report/congestion_repair.rpt
+for {set round 1} {$round <= $hold_rounds} {incr round} {
+  repair_timing -hold -setup_margin 10 -hold_margin $hold_margin -max_buffer_percent 40
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -resistance_aware -congestion_report_file $report/congestion_repair.rpt
+  estimate_parasitics -global_routing
+  set hold_slack [expr {[sta::worst_slack_scene [sta::find_scene fast] min] * 1e12}]
+  puts "hold round $round: worst hold slack at FF [format %.2f $hold_slack] ps after rerouting"
+  if {$hold_slack >= $hold_floor} {
+    break
+  }
+}
 
+set_case_analysis 0 [get_ports $scan_enable_port]
 estimate_parasitics -global_routing
 foreach scene {slow fast} {
   report_checks -path_delay max -scenes $scene -format slack_only
