@@ -108,9 +108,10 @@ check-floorplan: $(BUILD)/place/place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/place/check_floorplan.log
 	$(OPENROAD) scripts/slvt_share.tcl 2>&1 | tee $(BUILD)/place/slvt_share.log
 
-# The final database holds fill and routes. Both scripts leave fill out,
-# and the M7 item fails if it finds no routes there. Neither script starts
-# the flow, and both run even when the first one fails.
+# The final database holds fill and routes. The first two scripts leave
+# fill out, and the M7 item fails if it finds no routes there. The third
+# reads the final SPEF. None of them starts the flow, and each runs even
+# when an earlier one failed.
 check-final:
 	@test -f $(CHECK_FINAL_DB) || { echo "$(CHECK_FINAL_DB) is missing: make final first"; exit 1; }
 	mkdir -p $(CHECKS)
@@ -120,7 +121,9 @@ check-final:
 	share=0; \
 	SLVT_DATABASE=$(CHECK_FINAL_DB) $(OPENROAD) scripts/slvt_share.tcl 2>&1 \
 	  | tee $(CHECKS)/slvt_share_final.log || share=$$?; \
-	test $$floorplan -eq 0 -a $$share -eq 0
+	lead=0; \
+	$(OPENROAD) scripts/macro_lead.tcl 2>&1 | tee $(CHECKS)/macro_lead_final.log || lead=$$?; \
+	test $$floorplan -eq 0 -a $$share -eq 0 -a $$lead -eq 0
 
 early: $(BUILD)/place/place.odb
 	signoff run signoff/emmett_dir.toml --early $<
