@@ -68,10 +68,12 @@ global_route -end_incremental -resistance_aware
 
 # Hold is repaired to a margin and then read again on the new routes. In
 # run r11 the repair reached +12.0 ps at FF, legalization and rerouting of
-# the 922 buffers left +2.0 ps, and extraction at sign-off -8.0 ps on the
-# scan links. The margin therefore covers both steps, and a round repeats
-# while the rerouted slack stays under the step to extraction.
-set hold_margin   25
+# the 922 buffers left +2.0 ps, and extraction at sign-off -8.0 ps on a few
+# scan links. A round repeats while the rerouted slack stays under the
+# step to extraction. The margin stays low because most scan links sit
+# just above it: 885 endpoints were under 12 ps on the r11 global routes,
+# and 13,609 under 25 ps.
+set hold_margin   15
 set hold_floor    12
 set hold_rounds   3
 estimate_parasitics -global_routing
