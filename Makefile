@@ -161,12 +161,17 @@ ci-flow: $(BUILD)/place/place.odb
 # Sign-off
 # ----------------------------------------------------------------------------
 
+# The scrub revision's views, beside the base revision's
+.PHONY: eco-handoff
+eco-handoff: $(ECO_BUILD)/views/emmett_dir.lef
+	$(call handoff,$(ECO_BUILD))
+
 # The flow through the final views, the command and the project's own
 # checks, for the base revision and then the scrub revision. Every step
 # runs even when an earlier one failed, and the target fails at the end if
 # any step failed.
-SIGNOFF_STEPS := views signoff-command fourstate fourstate-netlist scan-shift-final check-floorplan check-final \
-                 eco-views eco-signoff-command eco-fourstate eco-scan-shift
+SIGNOFF_STEPS := handoff signoff-command fourstate fourstate-netlist scan-shift-final check-floorplan check-final \
+                 eco-handoff eco-signoff-command eco-fourstate eco-scan-shift
 SIGNOFF_LOG   := build/signoff/emmett_dir.log
 
 # Under make -n the steps' make lines still run, as dry runs, so their

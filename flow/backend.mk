@@ -77,3 +77,30 @@ $(BUILD)/views/emmett_dir.lef: $(BUILD)/views/inputs.sha256
 
 .PHONY: views
 views: $(BUILD)/views/emmett_dir.lef
+
+# ----------------------------------------------------------------------------
+# Hand-off folder
+# ----------------------------------------------------------------------------
+
+# The kit's extraction rules hold one RC corner, so one SPEF serves the
+# three timing corners
+HANDOFF_FILES = $(1)/final/final.gds:emmett_dir.gds $(1)/final/final.v:emmett_dir.v \
+                $(1)/final/final.spef:emmett_dir.spef $(1)/final/final.def:emmett_dir.def \
+                $(1)/views/emmett_dir.lef:emmett_dir.lef \
+                $(foreach corner,$(VIEW_CORNERS),$(1)/views/emmett_dir_$(corner).lib:emmett_dir_$(corner).lib) \
+                constraints/func.sdc:emmett_dir_func.sdc constraints/shift.sdc:emmett_dir_shift.sdc
+
+define handoff
+	rm -rf $(1)/handoff
+	mkdir -p $(1)/handoff
+	for pair in $(call HANDOFF_FILES,$(1)); do \
+	  file=$${pair%%:*}; \
+	  test -s $$file || { echo "$$file is missing"; exit 1; }; \
+	  cp $$file $(1)/handoff/$${pair##*:}; \
+	done
+	cd $(1)/handoff && sha256sum * > SHA256SUMS
+endef
+
+.PHONY: handoff
+handoff: $(BUILD)/views/emmett_dir.lef
+	$(call handoff,$(BUILD))
