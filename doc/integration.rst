@@ -95,6 +95,17 @@ and the standard cells at the activity of the sustained workload run. The
 drop in the chip's grid down to the pins adds to it, so the chip must hold
 its own share of the supply budget.
 
+The sign-off of run r11 gave the figures below. They rest on the macros'
+stated powers and their typical-only views, so they are estimates.
+
+=======================  ==================================================
+Figure                   Run r11
+=======================  ==================================================
+Total power              197.9 mW at TT, sustained workload activity
+Static IR drop           10.4 mV, 1.48% of the 0.7 V supply, worse rail
+Supply pins              24 VDD and 23 VSS strap shapes on M7
+=======================  ==================================================
+
 6. Scan
 =======
 
@@ -110,22 +121,34 @@ each mode.
 =================
 
 The views below are delivered for each of the two revisions, the base
-(``emmett_dir``) and the change order (``emmett_dir_eco``).
+(``emmett_dir``) and the scrub revision of the change order, in
+``build/emmett_dir/handoff`` and ``build/emmett_dir_eco/handoff``
+(``make handoff``, ``make eco-handoff``). Each folder holds a SHA256SUMS
+file of its views.
 
-=========  ===================================================================
-View       Contents
-=========  ===================================================================
-GDS        Layout of the block, with the macros as cells without layout
-LEF        Outline, pins, supply straps and obstructions, the M7 bands included
-Liberty    Timing abstract of the port paths, one for each sign-off corner
-Netlist    Gate-level Verilog of the routed block
-SPEF       Parasitics extracted from the routed block
-SDC        Constraints for the functional and scan shift modes
-=========  ===================================================================
+=========================  =========================================================
+File                       Contents
+=========================  =========================================================
+emmett_dir.gds             Layout of the block, with the macros as cells without layout
+emmett_dir.lef             Outline, pins, supply straps and obstructions, the M7 bands included
+emmett_dir_slow.lib        Timing abstract of the port paths at SS (0.63 V, 100 C)
+emmett_dir_typical.lib     Timing abstract at TT
+emmett_dir_fast.lib        Timing abstract at FF
+emmett_dir.v               Gate-level Verilog of the routed block, without fill and taps
+emmett_dir.def             Placement and routing of the block
+emmett_dir.spef            Parasitics extracted from the routed block
+emmett_dir_func.sdc        Constraints of the functional mode
+emmett_dir_shift.sdc       Constraints of the scan shift mode
+=========================  =========================================================
 
 Each Liberty view is written in a session with its corner alone and from the
 functional constraints without their driving cells, so the chip's own
-drivers of the clock and data pins are counted once, at the top.
+drivers of the clock and data pins are counted once, at the top. The kit's
+extraction rules hold one RC corner, so the one SPEF serves all three
+timing corners. The SDC files set the port budgets from the mean register
+arrival of the routed clock trees through the ``at_mean_arrival`` procedure
+of the sign-off tool's ``sdc.tcl``, which the chip's timing must load
+before them.
 
 8. Macro models
 ===============
@@ -140,3 +163,15 @@ a clock-to-output delay of 240 ps for the macros, the model's 218 ps with a
 corner, or the block must be timed again. The project keeps its own
 simulation model of ``fakeregfile_64x64``, because the model shipped with the
 platform has the wrong ports.
+
+9. Scrub revision
+=================
+
+The scrub revision (``emmett_dir_eco``) is made from the base revision's
+routed database by a functional ECO. Its outline, pins, clock trees, power
+grid and M7 bands are those of the base revision, and the conditions of
+sections 1 to 6 hold unchanged. It adds the scrub write-back and the
+saturating SCRUB_COUNT register at AXI4-Lite offset 0x01C, which the
+interface datasheet of the scrub revision specifies. The change added 76
+cells and moved none in run r12. The port timing and supply figures of a
+routed scrub revision have not been measured.
