@@ -69,6 +69,24 @@ fails on it. These results come from `signoff run signoff/emmett_dir.toml
 --only lock,design,bench,coverage,mutants` and `--only faults` at commit
 9a144bb.
 
+Two changes of the global route stage answer the hold and slew misses of
+r11 (commits 54ea3a2 and 3f92c27, record r13_signoff_run). The scan enable
+is freed from its case analysis for the repair, with a false path from it,
+since the resizer leaves a held net alone and never repaired its tree. Hold
+is repaired to 15 ps in rounds until the rerouted FF slack is at least
+12 ps, where r11 repaired to 12 ps once and rerouting left 2.0 ps. On the
+global routes of run r13 the repair fixed 90 slew violations and inserted
+3,583 hold buffers, and the second round left +15.0 ps at FF. Run r13 had
+not finished detailed routing when this was written, so neither change has
+a sign-off result yet.
+
+The final checks now read the macro clock lead with the final SPEF at SS
+(`scripts/macro_lead.tcl`, commit 6ab1851). On the r11 routed database
+repaired by commit f7e850e the banks lie from 45.2 to 76.8 ps ahead of the
+mean register arrival and the queue register files from 44.4 to 86.1 ps,
+so the `u_egress_4` register file is 0.2 and 1.1 ps outside the
+specification's 35 to 85 ps window and the check fails.
+
 The open items are these, the first ones also in `signoff/pending`:
 
 - Hold at FF misses by up to 8.0 ps on 17 endpoints (run r11): scan links
@@ -84,11 +102,14 @@ The open items are these, the first ones also in `signoff/pending`:
   routing aimed 15% below the limit on placement estimates.
 - The routing, deck and GDS checks, above, until a full run confirms the
   fix of the repair stage.
-- The macro clock lead does not hold its window after routing: bank 2 is
-  clocked 98 ps before the mean register arrival at SS in the sign-off of
-  r11, against the specification's 35 to 85 ps and the 45 to 80 ps that
-  the clock tree stage measured. It carries the worst setup path (+1.3 ps,
-  error injection into the write data). The other macros were not read.
+- The macro clock lead does not hold its window after routing: the
+  `u_egress_4` register file is 85.2 ps (write clock) and 86.1 ps (read
+  clock) ahead at SS on the repaired r11 final database, against the
+  specification's 35 to 85 ps and the 45 to 80 ps that the clock tree
+  stage measured. Bank 2, which carries the worst setup path of r11
+  (+1.3 ps, error injection into the write data), is 76.8 ps ahead. The
+  98 ps that the r11 setup report shows for it includes the 5% early
+  derate of the capturing clock.
 - `make signoff` takes longer than the 4.5-hour target; detailed routing
   alone took 2 hours 41 minutes in r11, and its first two iterations
   1 hour 35 minutes.
