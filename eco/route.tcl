@@ -43,6 +43,7 @@ set touched {}
 foreach list $lists {
   set file [open $list]
   foreach name [split [string trim [read $file]] \n] {
+    if {$name eq ""} continue
     set net [$block findNet $name]
     if {$net eq "NULL"} {
       error "net $name of $list is missing from the database"
@@ -50,6 +51,110 @@ foreach list $lists {
     lappend touched $net
   }
   close $file
+}
+
+# ----------------------------------------------------------------------------
+# Base wires over new cells
+# ----------------------------------------------------------------------------
+
+# New cells stand where fill stood, under base wires that the router ran
+# over the fill. A held M2 wire over a new cell takes that track from its
+# pins for good, and where no M2 track over a cell is left free, the
+# router cannot reach its pins in any pass. Held nets with M2 over such a
+# cell lose their wires in the first attempt and are routed with the
+# patched nets.
+proc m2_tracks {net boxes} {
+  set found {}
+  set paths [odb::dbWirePathItr]
+  set path  [odb::dbWirePath]
+  set entry [odb::dbWirePathShape]
+  $paths begin [$net getWire]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $entry]} {
+      set shape [$entry cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        if {[[$via getBottomLayer] getName] ni {M1 M2}} continue
+      } elseif {[[$shape getTechLayer] getName] ne "M2"} {
+        continue
+      }
+      set index 0
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {[$shape xMin] < $x1 && [$shape xMax] > $x0 && [$shape yMin] < $y1 && [$shape yMax] > $y0} {
+          lappend found $index [expr {([$shape yMin] + [$shape yMax]) / 2}]
+        }
+        incr index
+      }
+    }
+  }
+  return $found
+}
+
+if {$attempt == 1} {
+  set boxes {}
+  set file [open $eco_build/patch/cells.txt]
+  foreach line [split [read $file] \n] {
+    set words [split $line]
+    if {[lindex $words 0] ne "added"} continue
+    set inst [$block findInst [lindex $words 1]]
+    set box  [$inst getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  close $file
+
+  # Tracks that lie inside a cell, between its rails
+  set grid_y [[$block findTrackGrid [[ord::get_db_tech] findLayer M2]] getGridY]
+  set inner {}
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    lappend inner [llength [lmap y $grid_y {expr {$y > $y0 && $y < $y1 ? $y : [continue]}}]]
+  }
+
+  # Nets whose pins span no new cell are passed over
+  set area [list [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]] \
+                 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]] \
+                 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]] \
+                 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]]
+  set reach [ord::microns_to_dbu 10.0]
+  set taken [dict create]
+  set over  [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || $net in $touched} continue
+    set terms [$net getTermBBox]
+    lassign $area x0 y0 x1 y1
+    if {[$terms xMin] > $x1 + $reach || [$terms xMax] < $x0 - $reach ||
+        [$terms yMin] > $y1 + $reach || [$terms yMax] < $y0 - $reach} continue
+    foreach {index y} [m2_tracks $net $boxes] {
+      dict set taken $index $y 1
+      dict set over $index $net 1
+    }
+  }
+
+  set crossing {}
+  set blocked  0
+  dict for {index nets} $over {
+    set free [expr {[lindex $inner $index] - [dict size [dict get $taken $index]]}]
+    if {$free < 1} {
+      incr blocked
+      lappend crossing {*}[dict keys $nets]
+    }
+  }
+  set crossing [lsort -unique $crossing]
+  foreach net $crossing {
+    odb::dbWire_destroy [$net getWire]
+    lappend touched $net
+  }
+  if {[llength $crossing]} {
+    set file [open $report/released.txt w]
+    puts $file [join [lmap net $crossing {$net getName}] \n]
+    close $file
+  }
+  puts "Route: $blocked new cells have no free M2 track, [llength $crossing] held nets over them are routed with the\
+    patched nets"
 }
 
 # The incremental router routes the nets that change in its session, so
@@ -74,6 +179,10 @@ if {$attempt == 1} {
 # Detailed route
 # ----------------------------------------------------------------------------
 
+# A marker against a held net's fixed shapes cannot clear in its attempt.
+# In run r12 the first attempt kept 3 such markers from its fourth pass to
+# its 55th, so the first two attempts stop after 9 passes and hand on.
+set pass_limit [expr {$attempt < 3 ? {-droute_end_iter 9} : {}}]
 source eco/route_nets.tcl
 
 # Held nets named by DRT-1231 or by markers lose their wires and join the
@@ -81,7 +190,7 @@ source eco/route_nets.tcl
 # detailed route in one session stopped with DRT-0218 on a released net.
 # The patched nets lose theirs too, so that every attempt routes them
 # afresh. The third attempt keeps what it routed.
-if {[llength $retry_nets] && $attempt < 3} {
+if {($failed || $markers) && $attempt < 3} {
   foreach net [concat $touched [lmap name $retry_nets {$block findNet $name}]] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -96,6 +205,9 @@ if {[llength $retry_nets] && $attempt < 3} {
 }
 if {$failed} {
   error "detailed route stopped with DRT-1231 in the third attempt"
+}
+if {$markers} {
+  error "$markers DRC markers are left after detailed routing"
 }
 
 # ----------------------------------------------------------------------------

@@ -82,21 +82,83 @@ proc release_net {net} {
 }
 
 set unwired {}
-set held    [dict create]
+set wired   {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
   if {[$net getWire] eq "NULL"} {
     lappend unwired $net
   } else {
-    dict set held $net [hold_net $net]
+    lappend wired $net
   }
 }
-puts "Route: [llength $unwired] nets without wires, [dict size $held] nets held as fixed shapes"
+
+# The router took the shapes of all 67,000 held nets and passed 8.5 GB at
+# 3 threads. A held net whose pins lie more than 5 um from the pin box of
+# every unwired net, counted in 5 um bins, cannot meet the new wires, so
+# its wire is set aside without shapes.
+set bin  [ord::microns_to_dbu 5.0]
+set near [dict create]
+foreach net $unwired {
+  set box [$net getTermBBox]
+  for {set x [expr {[$box xMin] / $bin - 2}]} {$x <= [$box xMax] / $bin + 2} {incr x} {
+    for {set y [expr {[$box yMin] / $bin - 2}]} {$y <= [$box yMax] / $bin + 2} {incr y} {
+      dict set near $x,$y 1
+    }
+  }
+}
+
+proc is_near {net} {
+  global bin near
+  set box [$net getTermBBox]
+  for {set x [expr {[$box xMin] / $bin - 1}]} {$x <= [$box xMax] / $bin + 1} {incr x} {
+    for {set y [expr {[$box yMin] / $bin - 1}]} {$y <= [$box yMax] / $bin + 1} {incr y} {
+      if {[dict exists $near $x,$y]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+set held  [dict create]
+set aside 0
+foreach net $wired {
+  if {[is_near $net]} {
+    dict set held $net [hold_net $net]
+  } else {
+    set wire [$net getWire]
+    odb::dbWire_detach $wire
+    $net clearGuides
+    $net setSpecial
+    dict set held $net $wire
+    incr aside
+  }
+}
+puts "Route: [llength $unwired] nets without wires, [expr {[dict size $held] - $aside}] nets held as fixed shapes,\
+  $aside set aside"
 
 # Global route of a later attempt, which sees only the unwired nets
 if {$attempt > 1} {
   global_route -allow_congestion -resistance_aware -congestion_report_file $report/congestion_$attempt.rpt
 }
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+# The base fill is about 880,000 of the 957,000 instances, and the router
+# kept all of them, up to 9.4 GB at 4 threads. Fill has no pin or wire
+# that routing needs, so it is taken out here and put back afterwards
+# under its own name.
+set fill {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    lappend fill [list [$inst getName] [$inst getMaster] {*}[$inst getLocation] [$inst getOrient] \
+      [$inst getPlacementStatus]]
+  }
+}
+remove_fillers
+puts "Route: [llength $fill] fill cells taken out"
 
 # ----------------------------------------------------------------------------
 # Detailed route
@@ -113,7 +175,8 @@ foreach iterm [$block getITerms] {
 # cannot clear. Such held nets are named in retry_nets. A pin of an
 # unwired net without access stops the stage.
 utl::teeStringBegin
-set failed [catch {detailed_route -output_drc $report/drc.rpt -output_maze $report/maze.log -verbose 1} message]
+set failed [catch {detailed_route -output_drc $report/drc.rpt -output_maze $report/maze.log -verbose 1 {*}$pass_limit} \
+  message]
 set log [utl::teeStringEnd]
 
 set named {}
@@ -172,6 +235,15 @@ dict for {net wire} $held {
 if {$rewired} {
   error "the detailed router wrote wires on $rewired held nets"
 }
+
+foreach cell $fill {
+  lassign $cell name master x y orient status
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus $status
+}
+global_connect
 puts "Route: [dict size $held] held nets have their own wires back,\
   [expr {$failed ? "the router stopped with DRT-1231" : "$markers DRC markers"}],\
   [llength $retry_nets] held nets named"
