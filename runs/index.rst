@@ -7,11 +7,11 @@ Run table
 ================
 
 Each row is one run of the flow from committed files. The stage is the last
-one reached. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 10%
-on the SRAM macros and 30 ps of setup uncertainty, and rests on the SRAMs'
-typical-only timing views, so it is an estimate. Hold is the worst hold
-slack, against ideal clocks before the clock tree and at FF after it. DRC is
-the count of the sign-off deck and the router together. Area is the
+one reached. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV,
+10% on the SRAM macros and 30 ps of setup uncertainty, and rests on the
+SRAMs' typical-only timing views, so it is an estimate. Hold is the worst
+hold slack, against ideal clocks before the clock tree and at FF after it.
+DRC is the count of the sign-off deck and the router together. Area is the
 standard-cell and macro area over the core. From r06 on, the figures come
 from the sign-off report with extracted parasitics, and ``runs/signoff.csv``
 holds the main figures of the last run with ``--record``, as the command
@@ -19,9 +19,10 @@ wrote them. The figures of r08 are the repair stage's own, taken before its
 detailed routing, with extracted parasitics for the routed nets and
 placement estimates for the nets that it changed. Those of r10 are the
 global route stage's estimates, and its DRC count is the detailed router's
-after its third iteration, where the run was lost. The slacks of r12 are
-the ECO patch step's worst slacks through the new cells only, with
-placement parasitics on the r11 final database.
+after its third iteration, where the run was lost. The slacks of r12 and r14
+are the ECO patch step's worst slacks through the new cells only, with
+placement parasitics on the r11 final database, and the DRC count of r14 is
+the detailed router's after its fifth pass, where the run was stopped.
 
 =====  =========  ==============  ========  ========  =========  ==========  =====  ==========  =========================
 Run    Commit     Stage           WNS ps    TNS ps    Hold ps    Overflow    DRC    Area um2    Record
@@ -38,4 +39,5 @@ r09    f4bb308    ECO patch       n/a       n/a       n/a        n/a         n/a
 r10    ff7a007    detailed route  +10.1     0         +2.0       0           3,145  n/a         r10_frozen_route.rst
 r11    66cbf3a    sign-off        +1.3      0         -8.0       0           27,057 36,514      r11_signoff_run.rst
 r12    37d8f0d    ECO patch       +20.4     n/a       +8.6       n/a         n/a    n/a         r12_scrub_eco_on_r11.rst
+r14    e9d9a7a    ECO route       +20.4     n/a       +8.6       n/a         9      n/a         r14_scrub_eco_on_r11d.rst
 =====  =========  ==============  ========  ========  =========  ==========  =====  ==========  =========================

@@ -6,7 +6,7 @@
 r14 Scrub ECO stage on the repaired r11 database
 ===================================================
 
-Run r14 took the scrub revision through the ECO stage on the r11 final
+Run r14 ran the scrub revision's ECO stage up to routing on the r11 final
 database that the repair stage of commit f7e850e wrote again, with the
 router's patches kept (the r11d database below). The synthesized netlist
 and the chain report are those of r11. The stage ran from a clone of
@@ -77,7 +77,9 @@ name are released to the next one. Markers left in the third attempt stop
 the stage.
 
 The machine allowed 7 GB a process from 17:30 to 20:30, and the router
-grew past that. Two changes cut its memory. The base fill (880,443 of
+grew past that. A first form of the change, which released every held
+net with M2 over any new cell (96 nets), reached 8.5 GB in its first pass
+at 3 threads. Two changes cut its memory. The base fill (880,443 of
 957,296 instances) is taken out for the detailed route and put back under
 its own names, and held nets whose pins lie more than about 5 um from the
 pins of every routed net are set aside without shapes (33,826 of
@@ -93,6 +95,23 @@ follows (1 thread)::
    [INFO DRT-0199]   Number of violations = 10.
    [INFO DRT-0199]   Number of violations = 9.
    [INFO DRT-0199]   Number of violations = 9.
+
+A copy of that step stopped after these five passes at 2 threads, under
+7 GB. None of its 9 markers lies at ``eco_scrub_clear_address_low`` any
+more. Four are those that the stubborn-tile passes of the first trial
+cleared (at two ``clk`` leaves and at ``eco_scrub_read_address_high``),
+and five are spacing and line-end markers of one patched net against the
+held net ``net25080`` at ``eco_scrub_clear_address_high``, in the same
+crowded first row.
+
+The step of commit e9d9a7a was then run through make on 4 threads at
+20:30, while the base flow's detailed route of run r13 still held 36 GB.
+Its first five passes gave the same counts (152, 7, 10, 9, 9), with a
+peak of 6.8 GB. It was stopped at 20:41 in its stubborn-tile pass, at
+7.7 GB, when the machine had 3.2 GB left, to keep the base run safe. The
+routing of the scrub revision on this database has therefore not
+finished. The next step would have ended that attempt after 9 passes and
+handed the held nets that its markers name to a second attempt.
 
 2. Equivalence of the patched netlist
 =====================================
@@ -177,8 +196,12 @@ on its synthesized netlist (``make eco-fourstate``).
 =============================
 
 - The routing of the patched nets has not finished on the r11d database
-  with the commit that releases the held wires, so the repair, final and
-  view steps, the scan shift on the final netlist and the layout checks
-  of the command have not run in this record.
+  (section 1). Every run of the changed step was stopped for memory, at
+  or before its stubborn-tile pass, so it is not shown that the step ends
+  with 0 markers. The repair, final and view steps, the scan shift on the
+  final netlist and ``signoff run --only frozen,routing,drc,lvs,antenna``
+  have not run in this record.
+- ``equiv`` ran on the netlist of the patched database before routing,
+  not on a final database.
 - ``equiv`` stays undecided on 234 registers and 184 macro inputs, a limit
   of the command (section 2).

@@ -95,9 +95,9 @@ The open items are these, the first ones also in `signoff/pending`:
 - A marked directory way that takes one more bit flip can decode as
   correctable and lose its mark, a limit of the SEC-DED code.
 - The scrub revision is not signed off; section "Scrub revision" below
-  gives its state. Its stage ran on the r11 final database, which lacks
-  the router's patches, so its routing must be run again on a repaired
-  base.
+  gives its state. Its routing on the repaired r11 final database has not
+  finished (run r14), so its repair, final and view steps and its layout
+  checks have not run on a routed database.
 
 ## Scrub revision
 
@@ -108,23 +108,25 @@ revision's final database into the scrub revision's (`make eco-patch` to
 `eco-views`). The stage was run on the clock tree database of run r11,
 the base flow at commit 66cbf3a, and then on its final database, whose
 routing had not ended when it was recorded (record r12_scrub_eco_on_r11).
-The `signoff` checks below ran on the patched clock tree database, filled
-and written out by the final stage without routing. The table below gives
-what is closed and what is open.
+Run r14 took it again on the r11 final database that the repair stage of
+commit f7e850e wrote with the router's patches (record
+r14_scrub_eco_on_r11d). The table below gives what is closed and what is
+open.
 
 | Item | State | Commit, run |
 |---|---|---|
 | Bench (16 runs), coverage, mutants on the patched sources | pass: 16 of 16, 3 of 3, 2 of 2 | 3ede32c, r12 |
-| Four-state simulation, patched RTL and its synthesized netlist | pass: 34 of 34 each | ddf0d5c, r12 |
+| Four-state simulation, patched RTL and its synthesized netlist | pass: 34 of 34 each | ddf0d5c, r12; a7e742c, r14 |
 | Patch on the r11 clock tree database | 76 cells added (8 flops, 5 hold buffers), 0 moved, against at most 250; 540 changed endpoints, 0 wrong by signature | 792f821, r12 |
 | New flops on existing clock leaves and scan chains | 8 flops on 2 `clk` leaves, all in chain 17, now 472 flops of at most 500 | 792f821, r12 |
 | Scan shift through the patched chains | pass: 65 of 65, 14,459 flops | 19b23d9, r12 |
 | `signoff` `gatesim` on the synthesized and the patched netlist | pass: 24 of 24 (12 bench runs each, `scrub` among them, from 4 start states) | 140e1d1, r12 |
 | `signoff` `structure`, `crossings` on the patched netlist | pass: 7 of 7, 4 of 4 | 140e1d1, r12 |
 | `signoff` `rtl` on the patched netlist | pass, 378 of 48,568 points on random cycles | 792f821, r12 |
-| `signoff` `equiv` on the patched netlist | open: 234 registers and 184 macro inputs undecided (`signoff/pending`) | ddf0d5c, r12 |
-| Patch of the r11 final database | 76 cells added, 0 moved, 370 fill cells under them removed; 540 changed endpoints, 0 wrong | 37d8f0d, r12 |
+| `signoff` `equiv` on the patched netlist | open, a limit of the command: 234 registers and 184 macro inputs undecided, all behind the SEC-DED parity trees, which ABC's `iprove` proves equal on the command's own question (`signoff/pending`) | a7e742c, r14 |
+| Patch of the r11 final database | 76 cells added, 0 moved, 370 fill cells under them removed; 540 changed endpoints, 0 wrong | 37d8f0d, r12; 54ea3a2, r14 on the repaired database |
 | Routing of the patched nets on the r11 final database | 137 nets routed, 67,431 held; first pass 1 minute 5 seconds at 7.3 GB, 3 to 10 markers left from the fourth pass on; not finished when recorded | 37d8f0d, r12 |
+| Routing of the patched nets on the repaired r11 final database | the 3 stuck markers were M2 shorts at `eco_scrub_clear_address_low`, whose 6 M2 tracks held wires covered; those 6 nets are now routed with the patched ones, and 9 markers were left after 5 passes; every run was stopped for memory at or before the stubborn-tile pass, so not finished | e9d9a7a, r14 |
 | Repair, final and views stages on the ECO folder | not run on a routed database | |
 | Full `signoff run signoff/emmett_dir_eco.toml` | not run | |
 
