@@ -93,7 +93,7 @@ foreach net [$block getNets] {
 }
 
 # The router took the shapes of all 67,000 held nets and passed 8.5 GB at
-# 3 threads. A held net whose pins lie more than 5 um from the pin box of
+# 3 threads. A held net whose pin box lies more than 10 um from that of
 # every unwired net, counted in 5 um bins, cannot meet the new wires, so
 # its wire is set aside without shapes.
 set bin  [ord::microns_to_dbu 5.0]

@@ -81,8 +81,8 @@ grew past that. A first form of the change, which released every held
 net with M2 over any new cell (96 nets), reached 8.5 GB in its first pass
 at 3 threads. Two changes cut its memory. The base fill (880,443 of
 957,296 instances) is taken out for the detailed route and put back under
-its own names, and held nets whose pins lie more than about 5 um from the
-pins of every routed net are set aside without shapes (33,826 of
+its own names, and held nets whose pin box lies more than 10 um from that
+of every routed net are set aside without shapes (33,826 of
 67,425). The router then held 4.9 GB after track assignment, against
 6.3 GB before. Its stubborn-tile pass still passed 7 GB, at 2 threads and
 at 1, and those runs were stopped there. Their first passes ended as
