@@ -164,27 +164,16 @@ share. The patched netlist keeps the base netlist's trees.
      - 541 of 541
 
 With so few inner points in common, the command's prover must show each
-31-input parity equal as a whole. Its second effort is one ABC job
-(``&fraig -x -C 50000; &sat -a -z -C 50000``) on the 257 distinct open
-points, with a time-out of 10 minutes times ``patience``, 20 minutes here,
-and this job timed out in both r12 and r14, which leaves every point of it
-undecided. Run by hand without a time-out on the r12 question, the same
-ABC job took 60 minutes and still left 88 of the 257 points undecided, so
-no ``patience`` decides them. ABC's ``iprove`` on the question that r14
-wrote (``build/signoff/equiv_patch/equiv/abc.aig``) proves all 257 points
-in 3 minutes, with one SAT call of about 2.5 million conflicts at the
-end::
-
-   UNSATISFIABLE  Time =   181.32 sec
-   Status = 1  Frames = -1   Cex is not defined.
-
-The points are therefore equal, and the command cannot decide them within
-its fixed effort. Neither the patch nor the ECO synthesis can change that
-in a well-founded way. The patch must keep the base gates (at most 250
-cells added or moved), and the synthesis has no setting that reproduces
-the base revision's mapping of logic that the change does not touch. The
-pending row now says so and starts with ``tool:``. The ``rtl`` check and
-the patch's signatures still stand in for these points.
+31-input parity equal as a whole. Its log in the check's folder shows its
+second effort ending at the time-out, 10 minutes times ``patience``, 20
+minutes here, in both r12 and r14, which leaves every point of that effort
+undecided. A sign-off run at a higher ``patience`` has not been tried.
+Neither the patch nor the ECO synthesis can change the grouping in a
+well-founded way. The patch must keep the base gates (at most 250 cells
+added or moved), and the synthesis has no setting that reproduces the base
+revision's mapping of logic that the change does not touch. The pending
+row therefore starts with ``tool:``. The ``rtl`` check and the patch's
+signatures stand in for these points, and neither finds a difference.
 
 3. Other checks
 ===============

@@ -144,7 +144,7 @@ open.
 | `signoff` `gatesim` on the synthesized and the patched netlist | pass: 24 of 24 (12 bench runs each, `scrub` among them, from 4 start states) | 140e1d1, r12 |
 | `signoff` `structure`, `crossings` on the patched netlist | pass: 7 of 7, 4 of 4 | 140e1d1, r12 |
 | `signoff` `rtl` on the patched netlist | pass, 378 of 48,568 points on random cycles | 792f821, r12 |
-| `signoff` `equiv` on the patched netlist | open, a limit of the command: 234 registers and 184 macro inputs undecided, all behind the SEC-DED parity trees, which ABC's `iprove` proves equal on the command's own question (`signoff/pending`) | a7e742c, r14 |
+| `signoff` `equiv` on the patched netlist | open, a limit of the command: 234 registers and 184 macro inputs undecided, all behind the SEC-DED parity trees, which the resynthesized netlist groups otherwise; the prover's second effort ends at its time-out (`signoff/pending`) | a7e742c, r14 |
 | Patch of the r11 final database | 76 cells added, 0 moved, 370 fill cells under them removed; 540 changed endpoints, 0 wrong | 37d8f0d, r12; 54ea3a2, r14 on the repaired database |
 | Routing of the patched nets on the r11 final database | 137 nets routed, 67,431 held; first pass 1 minute 5 seconds at 7.3 GB, 3 to 10 markers left from the fourth pass on; not finished when recorded | 37d8f0d, r12 |
 | Routing of the patched nets on the repaired r11 final database | the 3 stuck markers were M2 shorts at `eco_scrub_clear_address_low`, whose 6 M2 tracks held wires covered; those 6 nets are now routed with the patched ones, and 9 markers were left after 5 passes; every run was stopped for memory at or before the stubborn-tile pass, so not finished | e9d9a7a, r14 |
