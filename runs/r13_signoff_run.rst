@@ -1,0 +1,116 @@
+.. ----------------------------------------------------------------------------
+.. r13_signoff_run.rst    Second make signoff from an empty build folder
+.. ----------------------------------------------------------------------------
+
+=================================================
+r13 Sign-off run with the scan enable repaired
+=================================================
+
+``make signoff`` was run from a clean clone with an empty build folder on
+the 15-core, 48 GB machine, 8 threads for the stages and 12 for detailed
+routing, with ``SIGNOFF_ARGS="--record -j 10"``. The steps of the scrub
+revision were left out of this run by ``SIGNOFF_STEPS``, since its stage
+had not yet run on a repaired base database.
+
+The clone started at commit 54ea3a2. Its first global route stage was
+stopped when the hold repair found 13,609 endpoints under a 25 ps margin,
+and the clone was moved forward to commit 3f92c27, which lowers the
+margin. No input of the stages that had run by then (synthesis to clock
+tree) changed between the two commits, so make resumed at global routing
+and the result is that of a clean run of commit 3f92c27.
+
+1. Cause and fix
+================
+
+Run r11 missed hold by 8.0 ps at FF on 17 scan links and broke the slew
+limit on 25 scan enable pins. Both came from the global route stage:
+
+- The functional constraints hold ``scan_en`` low, and the resizer leaves a
+  net under case analysis alone, so the scan enable tree was never
+  repaired after placement. On the r11 global routes the stage's own
+  reports showed the same pins at 362 ps against the 320 ps limit.
+- The hold repair reached +12.0 ps at FF, and the incremental reroute of
+  its buffers left +2.0 ps at one scan input, which extraction took to
+  -8.0 ps at sign-off.
+
+The stage now frees the enable for its repair, with a false path from it
+(both sign-off modes hold it constant, and its 1 GHz paths were 232 ps
+short at the clock gates' SE pins), and repairs hold to 15 ps in rounds
+until the rerouted FF slack is at least 12 ps. The global route figures::
+
+   [INFO RSZ-0034] Found 90 slew violations.
+   [INFO RSZ-0038] Inserted 142 buffers in 88 nets.
+   [INFO RSZ-0046] Found 3520 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 3583 hold buffers.
+   hold round 1: worst hold slack at FF 2.04 ps after rerouting
+   [INFO RSZ-0046] Found 12 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 13 hold buffers.
+   hold round 2: worst hold slack at FF 15.00 ps after rerouting
+
+As in r11, rerouting took one endpoint, ``u_dir.history_ways[73]``, from
+the margin to 2.04 ps, and the second round mended it and 11 others.
+
+The hold repair took 53 minutes of the stage's 79, against about 30
+minutes for the whole stage in r11. A stack sample showed the resizer
+rerouting its dirty nets globally after each buffer
+(``RepairHold::makeHoldDelay`` to ``GlobalRouter::updateDirtyRoutes``),
+so its time grows with the number of buffers.
+
+2. Stage times
+==============
+
+The stage times below are read from the build folder's file times. The
+stages up to the clock tree gave the same figures as in r11: 6,683 hold
+buffers at the clock tree stage, macros 45.2 to 80.1 ps ahead of the mean
+register arrival at SS, side edge port registers within 21.7 ps of it.
+
+.. list-table:: Stage times, run r13
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Note
+   * - Synthesis, floorplan, power grid
+     - 5 min
+     - 
+   * - Placement
+     - 15 min
+     - 
+   * - Clock tree
+     - 9 min
+     - 6,683 hold buffers
+   * - Global route and repair
+     - 79 min
+     - 0 overflow after 9 extra iterations, 3,596 hold buffers in two rounds
+   * - Detailed route
+     - see section 3
+     - 12 threads
+
+3. Detailed routing
+===================
+
+Each of the router's first iterations took about 1.4 times as long as in
+r11, with about 1.4 times the CPU time (10 h 35 min against 7 h 28 min for
+iteration 0), on a database with 3,600 more hold buffers.
+
+.. list-table:: Detailed routing, runs r11 and r13
+   :header-rows: 1
+
+   * - Iteration
+     - r11 time
+     - r11 violations after
+     - r13 time
+     - r13 violations after
+     - r13 peak memory
+   * - 0
+     - 40.1 min
+     - 26,210
+     - 58.5 min
+     - 26,684
+     - 33.6 GB
+   * - 1
+     - 55.3 min
+     - 4,649
+     - 74.7 min
+     - 4,350
+     - 37.1 GB
