@@ -114,3 +114,15 @@ iteration 0), on a database with 3,600 more hold buffers.
      - 74.7 min
      - 4,350
      - 37.1 GB
+   * - 2
+     - 41.9 min
+     - 3,145
+     - 45.3 min
+     - 3,192
+     - 37.1 GB
+   * - 3
+     - 17 min
+     - 78
+     - 24.1 min
+     - 75
+     - 37.1 GB
