@@ -126,3 +126,35 @@ iteration 0), on a database with 3,600 more hold buffers.
      - 24.1 min
      - 75
      - 37.1 GB
+   * - 4 to 7
+     - 6 min
+     - 0
+     - 20.1 min
+     - 24, 11, 11, 0
+     - 39.1 GB
+
+The router's whole run took 3 h 42 min (38 h 35 min of CPU time) against
+2 h 41 min in r11, and the stage 3 h 49 min. Its first two iterations
+alone took 2 h 13 min. The extra CPU time comes with 3,600 more hold
+buffers and about the same count of violations after each iteration, and
+has not been traced further.
+
+4. Repair stage
+===============
+
+With extracted parasitics, the repair stage read setup 12.2 ps short on 11
+endpoints and mended it with 51 threshold swaps. Hold and slew were left
+as they are, since the stage adds no cell::
+
+   Step                Setup ps     TNS ps   Ends  Hold ps   TNS ps   Ends   SS hold   Slew    Cap  Added  Resized
+   input                  -12.2      -62.2     11     -3.7    -11.3      6      -5.7      1      0
+   threshold swaps          0.0        0.0      0     -3.7    -11.3      6      -5.7      1      0      0       51
+
+Against r11 the FF hold miss fell from 8.0 to 3.7 ps and from 17 to 6
+endpoints, and the slew misses from 25 pins to one (``_49915_/A2``,
+355 ps), which is not on the scan enable tree. The hold misses left are
+the path from ``scan_in[14]`` to a scan input (-3.7 ps) and functional
+paths from ``u_multicast.egress_victim_op[22]`` to the ``entry[57]``
+registers of ``u_egress_5``'s staging slots (-3.0 to -0.6 ps), whose
+clock gates clock them late. These need cells added after routing, which
+the flow's stages after global routing do not do.

@@ -8,9 +8,9 @@ the commit markers, forwards, invalidations and memory notices to all
 affected sockets in one cycle, so every socket sees one order. The block is
 SystemVerilog RTL, implemented flat in ASAP7 at 1.0 GHz with 24 SRAM macros.
 
-![Routed layout, run r11](doc/layout.png)
+![Routed layout, run r13](doc/layout.png)
 
-The picture is the routed block of run r11: M3 green, M4 blue, M5 red, M6
+The picture is the routed block of run r13 (commit 3f92c27): M3 green, M4 blue, M5 red, M6
 orange and M7 purple, with the 24 SRAM macros drawn as grey boxes. It is
 written by the final stage (`flow/final.tcl`).
 
@@ -76,9 +76,18 @@ since the resizer leaves a held net alone and never repaired its tree. Hold
 is repaired to 15 ps in rounds until the rerouted FF slack is at least
 12 ps, where r11 repaired to 12 ps once and rerouting left 2.0 ps. On the
 global routes of run r13 the repair fixed 90 slew violations and inserted
-3,583 hold buffers, and the second round left +15.0 ps at FF. Run r13 had
-not finished detailed routing when this was written, so neither change has
-a sign-off result yet.
+3,583 hold buffers, and the second round left +15.0 ps at FF. After
+detailed routing (0 violations) the final stage of r13 read, with its own
+extraction, setup +3.8 ps at SS, hold -5.7 ps at SS and -3.7 ps at FF on 6
+endpoints, and one pin over the slew limit (355 ps, off the scan enable
+tree), against -8.0 ps on 17 endpoints and 25 pins in r11. The misses
+left are the path from `scan_in[14]` and functional paths into the
+staging slots of `u_egress_5`, whose clock gates clock them late. They
+need cells added after routing, which no stage after global routing does
+yet. The global route stage took 79 minutes, 53 of them in hold repair,
+which reroutes globally after each buffer, and detailed routing 3 hours
+42 minutes, so `make signoff` runs well over the 4.5-hour target on this
+machine. The sign-off of r13 was running when this was written.
 
 The final checks now read the macro clock lead with the final SPEF at SS
 (`scripts/macro_lead.tcl`, commit 6ab1851). On the r11 routed database
