@@ -158,3 +158,21 @@ paths from ``u_multicast.egress_victim_op[22]`` to the ``entry[57]``
 registers of ``u_egress_5``'s staging slots (-3.0 to -0.6 ps), whose
 clock gates clock them late. These need cells added after routing, which
 the flow's stages after global routing do not do.
+
+5. Project checks on the final database
+=======================================
+
+``make check-final`` ran on the r13 final database beside the sign-off
+run. The floorplan and M7 checks passed 111 of 111 and the SLVT share is
+9.8% of 67,432 cells. The macro clock lead check failed as on the r11
+database: the banks lie from 45.6 to 77.7 ps ahead of the mean register
+arrival at SS and the queue register files from 43.4 to 87.3 ps, with the
+``u_egress_4`` register file outside the window::
+
+   Lead: u_egress_4.u_queue.register_file/wclk        86.4 ps  OUTSIDE
+   Lead: u_egress_4.u_queue.register_file/rclk        87.3 ps  OUTSIDE
+   Lead: mean clk register arrival 430.7 ps at SS, 2 macro clock pins outside 35 to 85 ps
+
+The clock tree stage placed every macro from 45.2 to 80.1 ps ahead on
+placement estimates, so routing and extraction moved this one by about
+7 ps.
