@@ -176,3 +176,57 @@ arrival at SS and the queue register files from 43.4 to 87.3 ps, with the
 The clock tree stage placed every macro from 45.2 to 80.1 ps ahead on
 placement estimates, so routing and extraction moved this one by about
 7 ps.
+
+6. Sign-off
+===========
+
+The command ran from 22:36 and compared the lock. The items below had
+reported when this record was written; ``clocks``, ``ir``, ``routing`` and
+the later ones had not, and the run's verdict is not known here.
+
+.. list-table:: Sign-off items of run r13 against run r11
+   :header-rows: 1
+
+   * - Item
+     - r11
+     - r13
+   * - lock
+     - not compared
+     - pass, 2 of 2
+   * - lvs
+     - fail, 17 wires missing from the GDS
+     - pass, 7 of 7
+   * - drc
+     - fail, 27,057 markers
+     - pass, 3 of 3
+   * - slack
+     - hold -8.0 ps at FF on 17 endpoints, -2.6 ps at TT
+     - hold -3.0 ps at FF on 5 endpoints, met at SS and TT; setup met
+   * - electrical
+     - 25 pins over the slew limit
+     - 1 pin over the slew limit (355 ps)
+   * - design, size, structure, equiv, bench, coverage, crossings, grid, gatesim, placement, mutants, rtl, macros, power, parasitics, corners
+     - pass
+     - pass
+
+The worst hold path at FF, from the command's report::
+
+   u_multicast.egress_victim_op[22]$_SDFF_PP0_/CLK    0.2282 ^  (leaf clkbuf_leaf_153_clk_regs)
+   u_multicast.egress_victim_op[22]$_SDFF_PP0_/QN     0.2638 ^
+   _55874_/Y (INVx1)                                  0.2728 v
+   _56531_/Y (OA21x2)                                 0.2945 v
+   u_egress_5.staging_slot[5].entry[57]$_DFF_P_/D     0.2950 v   data arrival
+   u_egress_5.staging_slot[5].u_gate.gate/GCLK        0.2393 ^  (after delaybuf_1_clk, delaybuf_2_clk)
+   u_egress_5.staging_slot[5].entry[57]$_DFF_P_/CLK   0.2836 ^
+   clock uncertainty 0.0100, library hold time 0.0043 0.2979     data required
+   slack (VIOLATED)                                  -0.0030
+
+The slew pin ``_49915_/A2`` (OA211x2) is fed by ``_49913_`` (XOR2x1), about
+76 um away, on a net of two pins. Both misses need a cell added or resized
+after detailed routing: a delay buffer on the ``entry[57]`` data inputs of
+``u_egress_5`` and a stronger driver or a buffer on the slew net, routed
+incrementally with every other net held, as the scrub ECO's routing step
+does.
+
+``make scan-shift-final`` on the r13 final netlist passed 65 of 65 (32
+chains, 14,451 flops).
