@@ -19,8 +19,8 @@ wrote them. The figures of r08 are the repair stage's own, taken before its
 detailed routing, with extracted parasitics for the routed nets and
 placement estimates for the nets that it changed. Those of r10 are the
 global route stage's estimates, and its DRC count is the detailed router's
-after its third iteration, where the run was lost. Those of r13 are the
-global route stage's estimates until its sign-off figures are entered. The slacks of r12 and r14
+after its third iteration, where the run was lost. Those of r13 come from
+the sign-off timing reports, read before the run had ended. The slacks of r12 and r14
 are the ECO patch step's worst slacks through the new cells only, with
 placement parasitics on the r11 final database, and the DRC count of r14 is
 the detailed router's after its fifth pass, where the run was stopped.
@@ -40,6 +40,6 @@ r09    f4bb308    ECO patch       n/a       n/a       n/a        n/a         n/a
 r10    ff7a007    detailed route  +10.1     0         +2.0       0           3,145  n/a         r10_frozen_route.rst
 r11    66cbf3a    sign-off        +1.3      0         -8.0       0           27,057 36,514      r11_signoff_run.rst
 r12    37d8f0d    ECO patch       +20.4     n/a       +8.6       n/a         n/a    n/a         r12_scrub_eco_on_r11.rst
-r13    3f92c27    detailed route  +10.1     0         +15.0      0           n/a    n/a         r13_signoff_run.rst
+r13    3f92c27    sign-off        +3.8      0         -3.0       0           0      37,053      r13_signoff_run.rst
 r14    e9d9a7a    ECO route       +20.4     n/a       +8.6       n/a         9      n/a         r14_scrub_eco_on_r11d.rst
 =====  =========  ==============  ========  ========  =========  ==========  =====  ==========  =========================

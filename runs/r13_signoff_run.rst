@@ -198,10 +198,10 @@ the later ones had not, and the run's verdict is not known here.
      - pass, 7 of 7
    * - drc
      - fail, 27,057 markers
-     - pass, 3 of 3
+     - pass, 3 of 3; 74,735 markers in 15 rules that stock blocks break too are not judged
    * - slack
      - hold -8.0 ps at FF on 17 endpoints, -2.6 ps at TT
-     - hold -3.0 ps at FF on 5 endpoints, met at SS and TT; setup met
+     - setup +3.8 ps at SS; hold +7.3 ps at SS, +5.8 ps at TT, -3.0 ps at FF on 5 endpoints
    * - electrical
      - 25 pins over the slew limit
      - 1 pin over the slew limit (355 ps)
