@@ -83,8 +83,17 @@ register arrival at SS, side edge port registers within 21.7 ps of it.
      - 79 min
      - 0 overflow after 9 extra iterations, 3,596 hold buffers in two rounds
    * - Detailed route
-     - see section 3
-     - 12 threads
+     - 3 h 49 min
+     - 12 threads, section 3
+   * - Repair and final
+     - 6 min
+     - 51 threshold swaps
+   * - Views
+     - 10 min
+     - three corners, one session each
+   * - ``signoff run``
+     - not ended when recorded
+     - ``-j 10``, from 22:36
 
 3. Detailed routing
 ===================
