@@ -190,8 +190,8 @@ placement estimates, so routing and extraction moved this one by about
 ===========
 
 The command ran from 22:36 and compared the lock. The items below had
-reported when this record was written; ``clocks``, ``ir``, ``routing`` and
-the later ones had not, and the run's verdict is not known here.
+reported when this record was written; ``clocks``, ``routing`` and the
+later ones had not, and the run's verdict is not known here.
 
 .. list-table:: Sign-off items of run r13 against run r11
    :header-rows: 1
@@ -214,6 +214,9 @@ the later ones had not, and the run's verdict is not known here.
    * - electrical
      - 25 pins over the slew limit
      - 1 pin over the slew limit (355 ps)
+   * - ir
+     - pass, 1.48%
+     - pass, 1.48% on VDD
    * - design, size, structure, equiv, bench, coverage, crossings, grid, gatesim, placement, mutants, rtl, macros, power, parasitics, corners
      - pass
      - pass

@@ -26,10 +26,9 @@ with an empty build folder (commit 3f92c27, record r13_signoff_run in
 with no change to the inputs of the stages that had run). Global routing
 ended with no overflow after 9 extra iterations and detailed routing with
 no violation. The table below gives the sign-off items that had reported
-when this was written, about 35 minutes into the command's run. The items
-`clocks`, `sdc`, `constrained`, `exceptions`, `ir`, `routing`, `goals`,
-`faults` and `record` had not reported, and the verdict of r13 is not
-known here.
+when this was written, about 45 minutes into the command's run. The items
+`clocks`, `sdc`, `constrained`, `exceptions`, `routing`, `goals`, `faults`
+and `record` had not reported, and the verdict of r13 is not known here.
 
 | Check | State at run r13 |
 |---|---|
@@ -38,6 +37,7 @@ known here.
 | equiv, rtl, gatesim, crossings | pass |
 | placement, grid, macros, power, corners, parasitics | pass |
 | lvs | pass, 7 of 7 |
+| ir | pass, 2 of 2; 1.48% on VDD (the tool's log) |
 | drc | pass, 3 of 3; 74,735 markers in 15 rules that stock blocks break too are not judged |
 | slack | open: setup +3.8 ps at SS; hold +7.3 ps at SS, +5.8 ps at TT, -3.0 ps at FF on 5 endpoints in both modes |
 | electrical | open: one pin over the 320 ps slew limit at SS (`_49915_/A2`, 355 ps) |
@@ -149,7 +149,7 @@ have a typical timing view only.
 | Cells | about 50,000 | 49,381 synthesized, 64,752 placed | run r11 |
 | Scan chains | at most 500 flops | 32 chains, at most 465 | run r11 |
 | Port registers on the side edges | within 50 ps of the mean | port skew 39.8 ps | run r11, sign-off `clocks` |
-| Static IR drop | at most 3% | 1.48% | run r11, sign-off |
+| Static IR drop | at most 3% | 1.48% | runs r11 and r13, sign-off |
 | M7 reservation | a third of the tracks free | 33.6% of the tracks in bands, no block metal in them | run r11, final database |
 | Global-route overflow | none | 0, after 9 extra iterations | run r11 |
 | SRAM pins and DRC | every pin reached, no violation | 0 router violations; `drc` and `lvs` pass | run r13 |
