@@ -92,8 +92,8 @@ register arrival at SS, side edge port registers within 21.7 ps of it.
      - 10 min
      - three corners, one session each
    * - ``signoff run``
-     - not ended when recorded
-     - ``-j 10``, from 22:36
+     - 63 min
+     - ``-j 10``
 
 3. Detailed routing
 ===================
@@ -189,9 +189,9 @@ placement estimates, so routing and extraction moved this one by about
 6. Sign-off
 ===========
 
-The command ran from 22:36 and compared the lock. The items below had
-reported when this record was written; ``clocks``, ``routing`` and the
-later ones had not, and the run's verdict is not known here.
+The command ran from 22:36 to 23:39 and compared the lock. Its verdict::
+
+   SIGNOFF OPEN emmett_dir (not signed off): 27 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, record
 
 .. list-table:: Sign-off items of run r13 against run r11
    :header-rows: 1
@@ -217,7 +217,10 @@ later ones had not, and the run's verdict is not known here.
    * - ir
      - pass, 1.48%
      - pass, 1.48% on VDD
-   * - design, size, structure, equiv, bench, coverage, crossings, grid, gatesim, placement, mutants, rtl, macros, power, parasitics, corners
+   * - routing
+     - fail, corner spacing markers on wires without patches
+     - pass, 6 of 6
+   * - design, size, structure, equiv, bench, coverage, crossings, grid, gatesim, placement, mutants, rtl, macros, power, parasitics, corners, clocks, sdc, constrained, exceptions, goals, faults
      - pass
      - pass
 

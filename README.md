@@ -25,10 +25,9 @@ with an empty build folder (commit 3f92c27, record r13_signoff_run in
 `runs/`; the clone was moved forward from 54ea3a2 before global routing,
 with no change to the inputs of the stages that had run). Global routing
 ended with no overflow after 9 extra iterations and detailed routing with
-no violation. The table below gives the sign-off items that had reported
-when this was written, about 45 minutes into the command's run. The items
-`clocks`, `sdc`, `constrained`, `exceptions`, `routing`, `goals`, `faults`
-and `record` had not reported, and the verdict of r13 is not known here.
+no violation. The command's verdict was `SIGNOFF OPEN emmett_dir (not
+signed off): 27 passed; open: slack, electrical`, after 63 minutes of its
+run. The table below gives each check.
 
 | Check | State at run r13 |
 |---|---|
@@ -38,6 +37,8 @@ and `record` had not reported, and the verdict of r13 is not known here.
 | placement, grid, macros, power, corners, parasitics | pass |
 | lvs | pass, 7 of 7 |
 | ir | pass, 2 of 2; 1.48% on VDD (the tool's log) |
+| clocks, sdc, constrained, exceptions, goals, faults | pass |
+| routing | pass, 6 of 6 |
 | drc | pass, 3 of 3; 74,735 markers in 15 rules that stock blocks break too are not judged |
 | slack | open: setup +3.8 ps at SS; hold +7.3 ps at SS, +5.8 ps at TT, -3.0 ps at FF on 5 endpoints in both modes |
 | electrical | open: one pin over the 320 ps slew limit at SS (`_49915_/A2`, 355 ps) |
@@ -148,12 +149,12 @@ have a typical timing view only.
 | Outline | rectangle, aspect 1:1 to 1.25:1 | core 290.142 x 234.090 um, aspect 1.239 | frozen RTL |
 | Cells | about 50,000 | 49,381 synthesized, 64,752 placed | run r11 |
 | Scan chains | at most 500 flops | 32 chains, at most 465 | run r11 |
-| Port registers on the side edges | within 50 ps of the mean | port skew 39.8 ps | run r11, sign-off `clocks` |
+| Port registers on the side edges | within 50 ps of the mean | port skew 41.0 ps | run r13, sign-off `clocks` |
 | Static IR drop | at most 3% | 1.48% | runs r11 and r13, sign-off |
 | M7 reservation | a third of the tracks free | 33.6% of the tracks in bands, no block metal in them | run r11, final database |
 | Global-route overflow | none | 0, after 9 extra iterations | run r11 |
 | SRAM pins and DRC | every pin reached, no violation | 0 router violations; `drc` and `lvs` pass | run r13 |
-| `make signoff` run time | about 4.5 hours | 5 h 37 min in r11, of which detailed routing 2 h 41 min and `signoff run` 1 h 31 min; in r13 about 6 hours to the final views, of which global routing 79 min and detailed routing 3 h 49 min | runs r11, r13 |
+| `make signoff` run time | about 4.5 hours | 5 h 37 min in r11, of which detailed routing 2 h 41 min and `signoff run` 1 h 31 min; in r13 about 7 hours to the sign-off verdict, of which global routing 79 min, detailed routing 3 h 49 min and `signoff run` 63 min | runs r11, r13 |
 
 ## Repository
 
