@@ -52,4 +52,5 @@ r15    22243a9    global route    +10.7     0         +15.0      0           n/a
 r17    5b42e53    sign-off        +3.8      0         +5.1       n/a         7       37,056      r17_timing_eco_on_r13.rst
 r18    284987f    global route    n/a       n/a       n/a        0           n/a     n/a         r18_detailed_route_time.rst
 r19    30183e8    global route    +10.0     0         +15.0      0           n/a     36,778      r19_flow_to_global_route.rst
+r20    8361622    timing ECO      0.0       0         0.0        0           0       n/a         r20_clean_flow_to_timing_eco.rst
 =====  =========  ==============  ========  ========  =========  ==========  ======  ==========  =========================

@@ -32,7 +32,18 @@ the final and view stages and the sign-off command. Its verdict was
 `SIGNOFF FAIL emmett_dir (not signed off): 25 passed; failed: routing,
 drc, slack, electrical`. Slack and electrical failed only because their
 pending rows had nothing left under them, and the rows are removed. The
-table below gives each check.
+table below gives each check. Run r20 (commit 8361622, record
+r20_clean_flow_to_timing_eco) took a clean checkout through detailed
+routing and into the timing ECO stage, and ended there without a
+sign-off verdict; the figures of the table are still those of run r17.
+
+Next step on the open routing and drc items: the timing ECO stage's
+routing takes the nets it keeps as fixed special wires, and the detailed
+router keeps no corner spacing to them. The plan is a check after each
+routing attempt with the router's own checker (`drt::check_drc`) on boxes
+around the routed nets, whose markers between a routed and a held net
+release the held net into the next attempt, as markers of the router
+already do. It is not written or run yet.
 
 | Check | State at run r17 |
 |---|---|
@@ -92,17 +103,24 @@ The open items are these, the first ones also in `signoff/pending`:
   3 hours 42 minutes (r11: 2 hours 41 minutes). Since commit 703f169 the
   first hold round reroutes its buffers once as a batch, and the hold
   repair took 6 minutes on the r13 routes with 3,621 buffers (run r15).
-  Other routing jobs ran on the same cores during the first two
-  iterations of r13's detailed route, and runs r10 and r11 routed the same
-  global routes 1.5 to 2.9 times apart, so part of that time was the
-  machine's load. Since commit 284987f the global route holds back more of
+  Run r18 took part of r13's detailed routing time for the load of other
+  jobs; run r20, alone on the machine, took 175 minutes for the first
+  three iterations against 178.5 in r13, so the load was not the cause,
+  and the cause is open. Since commit 284987f the global route holds back more of
   M2 and M3, which left fewer detailed routing markers in windows of the
   central band (run r18). Run r19 took these changes together from the
   floorplan to the global route: the global route stage took 48 minutes
   (26 of them global routing, with 16 extra iterations and no overflow),
   the clock tree stage placed the macros 44.9 to 57.6 ps ahead, and hold
-  was +15.0 ps at FF on the global routes. No detailed route has run with
-  these changes. The timing ECO stage adds about 30 minutes.
+  was +15.0 ps at FF on the global routes. Run r20 (commit 8361622, a
+  clean checkout with an empty build folder) repeated these figures and
+  routed them in 3 hours 25 minutes with 0 markers at 37.1 GB: 2 hours 5
+  minutes from the checkout to the global route, so about 5.5 hours to the
+  detailed route's end and the timing ECO stage, before the views and
+  `signoff run`. On its routes setup missed by 25.0 ps on 16 endpoints
+  (closed by 51 threshold swaps), hold at FF by 0.8 ps on 3 and slew on
+  13 pins, and the timing ECO stage added 42 cells with 84 nets to route;
+  the run ended there, without sign-off figures.
 - A marked directory way that takes one more bit flip can decode as
   correctable and lose its mark, a limit of the SEC-DED code.
 - The scrub revision is not signed off; section "Scrub revision" below
@@ -163,7 +181,7 @@ have a typical timing view only.
 | M7 reservation | a third of the tracks free | 33.6% of the tracks in bands, no block metal in them | run r11, final database |
 | Global-route overflow | none | 0, after 9 extra iterations | run r11 |
 | SRAM pins and DRC | every pin reached, no violation | run r13: 0 router violations, `drc` and `lvs` pass; run r17: `lvs` passes, 5 router and 2 deck markers at the timing ECO's routes | runs r13, r17 |
-| `make signoff` run time | about 4.5 hours | 5 h 37 min in r11, of which detailed routing 2 h 41 min and `signoff run` 1 h 31 min; in r13 about 7 hours to the sign-off verdict, of which global routing 79 min, detailed routing 3 h 49 min and `signoff run` 63 min | runs r11, r13 |
+| `make signoff` run time | about 4.5 hours | 5 h 37 min in r11, of which detailed routing 2 h 41 min and `signoff run` 1 h 31 min; in r13 about 7 hours to the sign-off verdict, of which global routing 79 min, detailed routing 3 h 49 min and `signoff run` 63 min; in r20 5 h 30 min from a clean checkout to the detailed route's end (global route stage 45 min, detailed routing 3 h 25 min), not run to the verdict | runs r11, r13, r20 |
 
 ## Repository
 
