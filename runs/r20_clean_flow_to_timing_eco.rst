@@ -11,8 +11,8 @@ through ``make route`` and then ``make timing_eco``, on 8 threads and 12
 for detailed routing, with no other job on the machine. It is the first
 detailed route of the flow with the clock tree of run r15, the batch hold
 repair of the global route stage and the layer shares of run r18. The run
-was made to the timing ECO stage only: the final stage, the views and
-``signoff run`` were not reached in the session, so no sign-off figure
+was made through the timing ECO stage only: the final stage, the views
+and ``signoff run`` were not reached in the session, so no sign-off figure
 below comes from it.
 
 1. Stage times
@@ -44,8 +44,8 @@ below comes from it.
      - about 10 min
      - 51 threshold swaps
    * - Timing ECO
-     - not ended in the session
-     - 42 cells added, 84 nets to route
+     - 18 min (16:44 to 17:02)
+     - 42 cells added, 90 nets routed in one attempt, 0 router markers
 
 The global route stage gave the same figures as run r19 (3,674 and 17 hold
 buffers, 8.04 and 15.00 ps), so the stages to global route repeat exactly
@@ -113,19 +113,24 @@ capacitance misses):
   Figures: threshold swaps          0.0        0.0      0     -0.8     -2.0      3       0.0     13      0      0       51
   Timing ECO: 42 cells added, 0 resized, 0 fill cells under them removed, 84 nets to route
   Figures: before routing           0.0        0.0      0      0.0      0.0      0       0.0      0      0     42        0
+  Route: 1 new cells have no free M2 track, 6 held nets over them are routed with the patched nets
+  Route: 90 patched nets to route
+  Route: 70547 held nets have their own wires back, 0 DRC markers, 0 held nets named
+  Figures: after ECO                0.0        0.0      0      0.0      0.0      0       0.0      0      0
 
 The routed database missed setup by 25.0 ps on 16 endpoints, which 51
 threshold swaps closed, hold at FF by 0.8 ps on 3 endpoints, and the slew
 limit on 13 pins. The timing ECO stage then added 42 cells with every
-figure met on placement estimates for the new nets. With the clock tree
-and hold repair of r15, hold after routing came within 1 ps, against
--3.0 ps at sign-off in run r13, but the stage still has nets to route, and
-its routes beside held nets are what left the corner spacing markers of
-run r17.
+figure met on placement estimates for the new nets, routed 90 nets with 0
+router markers, and met every figure again on extracted parasitics after
+routing. With the clock tree and hold repair of r15, hold after routing
+came within 1 ps, against -3.0 ps at sign-off in run r13. The stage's
+routes beside held nets are what left the corner spacing markers of run
+r17, and no checker has read this run's routes for them.
 
 4. What was not run
 ===================
 
-- The timing ECO stage's routing, the final stage, the views, the
-  project's checks and ``signoff run`` on this run's databases.
+- The final stage, the views, the project's checks and ``signoff run``
+  on this run's databases.
 - The scrub revision's stages.

@@ -34,8 +34,10 @@ drc, slack, electrical`. Slack and electrical failed only because their
 pending rows had nothing left under them, and the rows are removed. The
 table below gives each check. Run r20 (commit 8361622, record
 r20_clean_flow_to_timing_eco) took a clean checkout through detailed
-routing and into the timing ECO stage, and ended there without a
-sign-off verdict; the figures of the table are still those of run r17.
+routing and the timing ECO stage (42 cells, 90 nets routed, every
+timing and slew figure met on extracted parasitics after its routing),
+and ended there without a sign-off verdict; the figures of the table are
+still those of run r17.
 
 Next step on the open routing and drc items: the timing ECO stage's
 routing takes the nets it keeps as fixed special wires, and the detailed
@@ -119,8 +121,8 @@ The open items are these, the first ones also in `signoff/pending`:
   detailed route's end and the timing ECO stage, before the views and
   `signoff run`. On its routes setup missed by 25.0 ps on 16 endpoints
   (closed by 51 threshold swaps), hold at FF by 0.8 ps on 3 and slew on
-  13 pins, and the timing ECO stage added 42 cells with 84 nets to route;
-  the run ended there, without sign-off figures.
+  13 pins, and the timing ECO stage added 42 cells and routed 90 nets in
+  18 minutes; the run ended there, without sign-off figures.
 - A marked directory way that takes one more bit flip can decode as
   correctable and lose its mark, a limit of the SEC-DED code.
 - The scrub revision is not signed off; section "Scrub revision" below
