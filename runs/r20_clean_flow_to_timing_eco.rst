@@ -128,9 +128,44 @@ came within 1 ps, against -3.0 ps at sign-off in run r13. The stage's
 routes beside held nets are what left the corner spacing markers of run
 r17, and no checker has read this run's routes for them.
 
-4. What was not run
+4. Routing of the timing ECO stage
+==================================
+
+After the final stage, ``signoff run signoff/emmett_dir.toml --only
+routing,drc -j 10`` read the final database (35 and 32 minutes)::
+
+  fail rules/Corner_Spacing/M2: 3 ... _20783_ and net31332 at 120.690 106.551 um, _29500_ and _29501_ at 144.673 104.859 um, net1028 and net31350 at 144.240 1.215 um
+  fail rules/Corner_Spacing/M3: 7 ... _01399_ and net31363 at 261.351 190.411 um, _02504_ and net31329 at 148.167 113.065 um, _06213_ and u_ingress_3.window_data[60] at 37.647 46.699 um and 4 more
+  fail rules/Short/M6: 2 ... net14416 and net31333 at 72.249 161.680 um, net14416 and net31333 at 72.252 161.680 um
+  fail shorts: 1 shorts: net14416 to net31333 on M6 at 72.252 161.680 um
+  fail rule/M3.S.6: 1 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (203.00, 121.42) in emmett_dir
+  SIGNOFF PARTIAL emmett_dir (not signed off): 0 passed; open: routing, drc; ...
+
+Ten corner spacing pairs, against five in run r17, each at a net that the
+stage routed or released beside a net that it held, and one short on M6
+over 9.4 um between net31333, a net of the patch, and net14416. The
+short has a cause in the stage's own code: ``eco/route_nets.tcl`` gives a
+held net no shapes ("set aside") when its pin box lies more than 10 um
+from the pin box of every unwired net, but a routed net may leave its
+own pin box, and net31333's M6 wire ran over the wire of net14416, which
+the router did not see. The set-aside test must use the global route
+guides of the unwired nets, with a margin, instead of their pin boxes.
+
+The probe ``flow/probe_eco_routes.tcl`` (commit of this record), run by
+hand on the stage's routed database, ran the router's checker on a box
+around each of the 90 routed nets (about 10 s a box, 15 minutes in all)
+and listed 17 markers that name a routed net: 9 of the 10 corner spacing
+pairs of the command and the M6 short, and 6 markers on net31330 alone
+(end-of-line and spacing on M3 at 199.51 61.53 um) that the command did
+not report. It missed the pair of ``_21813_`` and
+``u_dir.wr_marks[2]``, whose nets neither list names. Over all boxes the
+checker gave 273 distinct markers, most of them in base routes that the
+command passes (177 end-of-line keep-out, 39 metal spacing), so only the
+markers that name a routed net can steer the stage.
+
+5. What was not run
 ===================
 
-- The final stage, the views, the project's checks and ``signoff run``
+- The views, the project's checks and the other checks of ``signoff run``
   on this run's databases.
 - The scrub revision's stages.

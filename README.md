@@ -39,13 +39,18 @@ timing and slew figure met on extracted parasitics after its routing),
 and ended there without a sign-off verdict; the figures of the table are
 still those of run r17.
 
-Next step on the open routing and drc items: the timing ECO stage's
-routing takes the nets it keeps as fixed special wires, and the detailed
-router keeps no corner spacing to them. The plan is a check after each
-routing attempt with the router's own checker (`drt::check_drc`) on boxes
-around the routed nets, whose markers between a routed and a held net
-release the held net into the next attempt, as markers of the router
-already do. It is not written or run yet.
+On r20's final database `signoff run --only routing,drc` found 10
+corner spacing pairs and one M6 short at the timing ECO stage's routes,
+and one M3.S.6 deck marker (record r20, section 4). The short comes from
+the stage's own code: a held net far from the unwired nets' pin boxes is
+given no shapes, and a routed net crossed one. Next steps on the open
+routing and drc items: set nets aside by the unwired nets' global route
+guides with a margin, not their pin boxes; and after each routing
+attempt run the router's checker on boxes around the routed nets (the
+probe `flow/probe_eco_routes.tcl` found 9 of the 10 pairs and the short
+this way on r20), releasing the held net of each marker that names a
+routed net into the next attempt, as markers of the router already are.
+Neither is written into the stage yet.
 
 | Check | State at run r17 |
 |---|---|
