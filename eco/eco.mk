@@ -86,16 +86,13 @@ $(ECO_BUILD)/patch/patch.odb: $(ECO_BUILD)/patch/inputs.sha256
 
 # Global and detailed routing of the patched nets, every other net held
 $(ECO_BUILD)/route/inputs.sha256: $(ECO_BUILD)/patch/patch.odb FORCE
-	$(call hash,$< eco/route.tcl eco/route_nets.tcl $(STAGE_SCRIPTS) constraints/func.sdc)
+	$(call hash,$< $(ECO_ROUTE_SCRIPTS) $(STAGE_SCRIPTS) constraints/func.sdc)
 
-# An attempt that releases held nets writes attempt_N.odb, and the next
-# attempt starts from it in a new session
+# Attempts of eco/route.tcl and eco/check_routes.tcl (eco_route in
+# flow/backend.mk)
 $(ECO_BUILD)/route/route.odb: $(ECO_BUILD)/route/inputs.sha256
-	rm -f $@ $(@D)/attempt_*.odb $(@D)/released.txt
-	for attempt in 1 2 3; do \
-	  ECO_ROUTE_ATTEMPT=$$attempt $(ECO_OPENROAD) eco/route.tcl 2>&1 | tee $(@D)/route_$$attempt.log; \
-	  test -f $(@D)/attempt_$$attempt.odb || break; \
-	done
+	rm -f $@ $(@D)/attempt_*.odb $(@D)/routed_*.odb $(@D)/check_*.rpt $(@D)/released.txt
+	$(call eco_route,$(ECO_OPENROAD),$(@D))
 	test -f $@
 
 # Threshold swaps and checks by the base repair stage

@@ -14,8 +14,13 @@ set report    $eco_build/route
 file mkdir $report
 set_thread_count $::env(ECO_THREADS)
 
-# A later attempt starts from the database that the one before wrote
+# A later attempt starts from the database that the one before wrote,
+# or that eco/check_routes.tcl copied from it
 set attempt [expr {[info exists ::env(ECO_ROUTE_ATTEMPT)] ? $::env(ECO_ROUTE_ATTEMPT) : 1}]
+set last    [expr {[info exists ::env(ECO_ROUTE_LAST)] ? $::env(ECO_ROUTE_LAST) : 4}]
+if {$attempt < 1 || $attempt > $last} {
+  error "attempt $attempt is not one of 1 to $last"
+}
 set start   [expr {$attempt == 1 ? "$eco_build/patch/patch.odb" : "$report/attempt_[expr {$attempt - 1}].odb"}]
 read_kit
 read_db $start
@@ -34,7 +39,8 @@ foreach {layer share} $route_layer_adjustments {
 }
 
 # Nets whose pins the patch changed, as patch.tcl listed them, and held
-# nets that an earlier attempt released. Their wires are gone already.
+# nets that an earlier attempt or its check released. They lose any wires
+# that they still have: every attempt routes them afresh.
 set lists [list $eco_build/patch/nets.txt]
 if {$attempt > 1} {
   lappend lists $report/released.txt
@@ -48,9 +54,16 @@ foreach list $lists {
     if {$net eq "NULL"} {
       error "net $name of $list is missing from the database"
     }
-    lappend touched $net
+    if {$net ni $touched} {
+      lappend touched $net
+    }
   }
   close $file
+}
+foreach net $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -171,16 +184,16 @@ puts "Route: [llength $touched] patched nets to route"
 
 # A marker against a held net's fixed shapes cannot clear in its attempt.
 # In run r12 the first attempt kept 3 such markers from its fourth pass to
-# its 55th, so the first two attempts stop after 9 passes and hand on.
-set pass_limit [expr {$attempt < 3 ? {-droute_end_iter 9} : {}}]
+# its 55th, so every attempt but the last stops after 9 passes and hands on.
+set pass_limit [expr {$attempt < $last ? {-droute_end_iter 9} : {}}]
 source eco/route_nets.tcl
 
 # Held nets named by DRT-1231 or by markers lose their wires and join the
 # routed nets of the next attempt, in a new session, because a second
 # detailed route in one session stopped with DRT-0218 on a released net.
 # The patched nets lose theirs too, so that every attempt routes them
-# afresh. The third attempt keeps what it routed.
-if {($failed || $markers) && $attempt < 3} {
+# afresh. The last attempt keeps what it routed.
+if {($failed || $markers) && $attempt < $last} {
   foreach net [concat $touched [lmap name $retry_nets {$block findNet $name}]] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -194,7 +207,7 @@ if {($failed || $markers) && $attempt < 3} {
   exit
 }
 if {$failed} {
-  error "detailed route stopped with DRT-1231 in the third attempt"
+  error "detailed route stopped with DRT-1231 in the last attempt"
 }
 if {$markers} {
   error "$markers DRC markers are left after detailed routing"
@@ -214,6 +227,7 @@ if {![design_is_routed -verbose]} {
   error "design has unrouted nets"
 }
 
-write_db $report/route.odb
+# eco/check_routes.tcl reads the result in a session of its own
+write_db $report/routed_$attempt.odb
 
 report_wire_length -summary -detailed_route

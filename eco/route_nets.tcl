@@ -4,10 +4,11 @@
 
 # A plain detailed route of the patched block reroutes the whole die from
 # its routed wires, which took over 30 GB and about 95 minutes a pass on
-# this block (run r08). Every net that keeps its wires is therefore held
-# as special wires, which the router takes as fixed shapes, and gets its
-# own wires back afterwards. The held nets lose their global route guides,
-# which only the detailed router reads.
+# this block (run r08). Only the nets without wires and the nets beside
+# their global routes are therefore routing objects of the detailed
+# router. The nets round those are held as special wires, which the
+# router takes as fixed shapes, and the nets farther away are set aside.
+# Every held net gets its own wire and guides back afterwards.
 
 set report $eco_build/route
 
@@ -69,9 +70,17 @@ proc hold_net {net} {
   }
 
   odb::dbWire_detach $wire
-  $net clearGuides
   $net setSpecial
   return $wire
+}
+
+# The raw words of a wire, to compare it before and after routing
+proc wire_words {wire} {
+  set words {}
+  for {set index 0} {$index < [$wire length]} {incr index} {
+    lappend words [$wire getOpcode $index] [$wire getData $index]
+  }
+  return $words
 }
 
 proc release_net {net} {
@@ -92,26 +101,29 @@ foreach net [$block getNets] {
   }
 }
 
-# The router took the shapes of all 67,000 held nets and passed 8.5 GB at
-# 3 threads. A held net whose pin box lies more than 10 um from that of
-# every unwired net, counted in 5 um bins, cannot meet the new wires, so
-# its wire is set aside without shapes.
-set bin  [ord::microns_to_dbu 5.0]
-set near [dict create]
-foreach net $unwired {
-  set box [$net getTermBBox]
-  for {set x [expr {[$box xMin] / $bin - 2}]} {$x <= [$box xMax] / $bin + 2} {incr x} {
-    for {set y [expr {[$box yMin] / $bin - 2}]} {$y <= [$box yMax] / $bin + 2} {incr y} {
+source eco/extent.tcl
+
+# Boxes are counted in 5 um bins. An unwired net marks the bins of its
+# boxes and two bins round them, and a held net is near when its extent,
+# one bin larger on each side, meets a marked bin: within 10 to 15 um.
+set bin [ord::microns_to_dbu 5.0]
+
+proc mark_bins {near_name box} {
+  global bin
+  upvar 1 $near_name near
+  lassign $box x0 y0 x1 y1
+  for {set x [expr {$x0 / $bin - 2}]} {$x <= $x1 / $bin + 2} {incr x} {
+    for {set y [expr {$y0 / $bin - 2}]} {$y <= $y1 / $bin + 2} {incr y} {
       dict set near $x,$y 1
     }
   }
 }
 
-proc is_near {net} {
-  global bin near
-  set box [$net getTermBBox]
-  for {set x [expr {[$box xMin] / $bin - 1}]} {$x <= [$box xMax] / $bin + 1} {incr x} {
-    for {set y [expr {[$box yMin] / $bin - 1}]} {$y <= [$box yMax] / $bin + 1} {incr y} {
+proc is_near {extent near} {
+  global bin
+  lassign $extent x0 y0 x1 y1
+  for {set x [expr {$x0 / $bin - 1}]} {$x <= $x1 / $bin + 1} {incr x} {
+    for {set y [expr {$y0 / $bin - 1}]} {$y <= $y1 / $bin + 1} {incr y} {
       if {[dict exists $near $x,$y]} {
         return 1
       }
@@ -120,22 +132,38 @@ proc is_near {net} {
   return 0
 }
 
-set held  [dict create]
-set aside 0
+# The router took the shapes of all 67,000 held nets and passed 8.5 GB at
+# 3 threads, so a held net far from every unwired net is set aside: its
+# wire is detached and kept, without shapes. Before the global route only
+# the unwired nets' pin boxes are known, and they choose the nets held for
+# it. A routed net can leave its pin box, and in run r20 one left it and
+# shorted a net set aside this way on M6, so after the global route the
+# unwired nets' guides choose again, and a net set aside near them gets
+# its shapes before the detailed route.
+set near [dict create]
+foreach net $unwired {
+  set box [$net getTermBBox]
+  if {[$box xMin] <= [$box xMax]} {
+    mark_bins near [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+set held   [dict create]
+set aside  [dict create]
 foreach net $wired {
-  if {[is_near $net]} {
+  set extent [net_extent $net]
+  if {[is_near $extent $near]} {
     dict set held $net [hold_net $net]
   } else {
     set wire [$net getWire]
     odb::dbWire_detach $wire
-    $net clearGuides
     $net setSpecial
     dict set held $net $wire
-    incr aside
+    dict set aside $net $extent
   }
 }
-puts "Route: [llength $unwired] nets without wires, [expr {[dict size $held] - $aside}] nets held as fixed shapes,\
-  $aside set aside"
+puts "Route: [llength $unwired] nets without wires, [expr {[dict size $held] - [dict size $aside]}] nets held as\
+  fixed shapes, [dict size $aside] set aside"
 
 # ----------------------------------------------------------------------------
 # Global route
@@ -155,6 +183,96 @@ foreach net $unwired {
 }
 if {[llength $unguided]} {
   error "[llength $unguided] unwired nets have no global route guides, for example [lrange $unguided 0 4]"
+}
+
+# Nets set aside near the unwired nets' guides get their shapes
+set near [dict create]
+foreach net $unwired {
+  set box [$net getTermBBox]
+  if {[$box xMin] <= [$box xMax]} {
+    mark_bins near [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    mark_bins near [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set joined 0
+dict for {net extent} $aside {
+  if {[is_near $extent $near]} {
+    $net clearSpecial
+    [dict get $held $net] attach $net
+    dict set held $net [hold_net $net]
+    dict unset aside $net
+    incr joined
+  }
+}
+puts "Route: $joined nets set aside lie near the unwired nets' guides and are held as fixed shapes,\
+  [dict size $aside] stay aside"
+
+# The detailed router checks spacing against special wires, but not
+# corner spacing or end-of-line rules, and in run r20 the routes beside
+# held nets left 10 corner spacing pairs. Held nets with a shape within
+# 1 um of an unwired net's guides therefore keep their own wires as
+# regular routing. The router's first three passes then run in its
+# incremental mode, which routes only nets without wires, and later
+# passes may reroute a regular net inside the worker that holds a marker.
+# The held nets round them bound those workers.
+set zone_bin [ord::microns_to_dbu 1.0]
+set zone [dict create]
+foreach net $unwired {
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    for {set x [expr {[$box xMin] / $zone_bin - 1}]} {$x <= [$box xMax] / $zone_bin + 1} {incr x} {
+      for {set y [expr {[$box yMin] / $zone_bin - 1}]} {$y <= [$box yMax] / $zone_bin + 1} {incr y} {
+        dict set zone $x,$y 1
+      }
+    }
+  }
+}
+
+proc in_zone {x0 y0 x1 y1} {
+  global zone zone_bin
+  for {set x [expr {$x0 / $zone_bin}]} {$x <= $x1 / $zone_bin} {incr x} {
+    for {set y [expr {$y0 / $zone_bin}]} {$y <= $y1 / $zone_bin} {incr y} {
+      if {[dict exists $zone $x,$y]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+set regular [dict create]
+dict for {net wire} $held {
+  if {[dict exists $aside $net] || ![llength [$net getGuides]]} continue
+  set found 0
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[in_zone [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]} {
+        set found 1
+        break
+      }
+    }
+    if {$found} break
+  }
+  if {$found} {
+    release_net $net
+    $wire attach $net
+    dict set regular $net [wire_words $wire]
+    dict unset held $net
+  }
+}
+puts "Route: [dict size $regular] held nets within 1 um of the unwired nets' guides keep their wires as regular routing"
+
+# Held nets keep their guides in the database, but the detailed router
+# must not see them, so they are taken out here and put back afterwards
+set guides [dict create]
+dict for {net wire} $held {
+  dict set guides $net [lmap guide [$net getGuides] {
+    list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]
+  }]
+  $net clearGuides
 }
 
 # ----------------------------------------------------------------------------
@@ -238,6 +356,19 @@ if {$failed && ![llength $retry_nets]} {
 # Held nets back
 # ----------------------------------------------------------------------------
 
+# Regular nets whose wires the router changed are checked with the
+# routed nets (eco/check_routes.tcl)
+set rerouted {}
+dict for {net words} $regular {
+  if {[$net getWire] eq "NULL" || [wire_words [$net getWire]] ne $words} {
+    lappend rerouted [$net getName]
+  }
+}
+set file [open $report/rerouted_$attempt.txt w]
+puts $file [join $rerouted \n]
+close $file
+puts "Route: the router changed the wires of [llength $rerouted] regular nets"
+
 set rewired 0
 dict for {net wire} $held {
   release_net $net
@@ -246,6 +377,10 @@ dict for {net wire} $held {
     odb::dbWire_destroy [$net getWire]
   }
   $wire attach $net
+  foreach guide [dict get $guides $net] {
+    lassign $guide layer via_layer box congested
+    odb::dbGuide_create $net $layer $via_layer $box $congested
+  }
 }
 if {$rewired} {
   error "the detailed router wrote wires on $rewired held nets"

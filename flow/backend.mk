@@ -42,25 +42,45 @@ $(BUILD)/repair/repair.odb: $(BUILD)/repair/inputs.sha256
 # Timing ECO
 # ----------------------------------------------------------------------------
 
+# Attempts of eco/route.tcl, each in a session of its own. An attempt
+# whose router leaves markers writes attempt_N.odb, with the held nets
+# that they name released. One that routes every net writes routed_N.odb,
+# and eco/check_routes.tcl runs the router's checker round the routed
+# nets: it writes attempt_N.odb when a marker names a held net beside a
+# routed one, and route.odb otherwise or after the last attempt. $(1) is
+# the environment and openroad command, $(2) the route folder.
+ECO_ROUTE_ATTEMPTS := 1 2 3 4
+
+define eco_route
+	for attempt in $(ECO_ROUTE_ATTEMPTS); do \
+	  ECO_ROUTE_ATTEMPT=$$attempt ECO_ROUTE_LAST=$(lastword $(ECO_ROUTE_ATTEMPTS)) \
+	    $(1) eco/route.tcl 2>&1 | tee $(2)/route_$$attempt.log; \
+	  if [ -f $(2)/routed_$$attempt.odb ]; then \
+	    ECO_ROUTE_ATTEMPT=$$attempt ECO_ROUTE_LAST=$(lastword $(ECO_ROUTE_ATTEMPTS)) \
+	      $(1) eco/check_routes.tcl 2>&1 | tee $(2)/check_$$attempt.log; \
+	  fi; \
+	  test -f $(2)/attempt_$$attempt.odb || break; \
+	done
+endef
+
+ECO_ROUTE_SCRIPTS := eco/route.tcl eco/route_nets.tcl eco/extent.tcl eco/check_routes.tcl
+
 # Hold and slew misses left after the repair get cells of their own. The
-# patched nets are routed with every other net held, in up to three
-# attempts (eco/route.tcl), and a last session keeps the result when no
-# figure got worse. $(1) runs flow/timing_eco.tcl, $(2) is the thread count.
+# patched nets are routed with every other net held (eco_route above),
+# and a last session keeps the result when no figure got worse.
+# $(1) runs flow/timing_eco.tcl, $(2) is the thread count.
 define timing_eco
 	rm -rf $@ $(@D)/patch $(@D)/route $(@D)/drc.rpt
 	$(1) 2>&1 | tee $(@D)/patch.log
 	if [ ! -f $@ ]; then \
-	  for attempt in 1 2 3; do \
-	    ECO_BUILD=$(@D) ECO_THREADS=$(2) ECO_ROUTE_ATTEMPT=$$attempt \
-	      openroad -no_init -exit -threads $(2) eco/route.tcl 2>&1 | tee $(@D)/route_$$attempt.log; \
-	    test -f $(@D)/route/attempt_$$attempt.odb || break; \
-	  done; \
+	  mkdir -p $(@D)/route; \
+	  $(call eco_route,ECO_BUILD=$(@D) ECO_THREADS=$(2) openroad -no_init -exit -threads $(2),$(@D)/route); \
 	  TIMING_ECO_CHECK=1 $(1) 2>&1 | tee $(@D)/check.log; \
 	fi
 	test -f $@
 endef
 
-TIMING_ECO_SCRIPTS := flow/timing_eco.tcl flow/timing.tcl flow/fill.tcl eco/route.tcl eco/route_nets.tcl
+TIMING_ECO_SCRIPTS := flow/timing_eco.tcl flow/timing.tcl flow/fill.tcl $(ECO_ROUTE_SCRIPTS)
 
 $(BUILD)/timing_eco/inputs.sha256: $(BUILD)/repair/repair.odb FORCE
 	$(call hash,$< $(TIMING_ECO_SCRIPTS) $(STAGE_SCRIPTS) constraints/func.sdc)

@@ -42,15 +42,17 @@ still those of run r17.
 On r20's final database `signoff run --only routing,drc` found 10
 corner spacing pairs and one M6 short at the timing ECO stage's routes,
 and one M3.S.6 deck marker (record r20, section 4). The short comes from
-the stage's own code: a held net far from the unwired nets' pin boxes is
-given no shapes, and a routed net crossed one. Next steps on the open
-routing and drc items: set nets aside by the unwired nets' global route
-guides with a margin, not their pin boxes; and after each routing
-attempt run the router's checker on boxes around the routed nets (the
-probe `flow/probe_eco_routes.tcl` found 9 of the 10 pairs and the short
-this way on r20), releasing the held net of each marker that names a
-routed net into the next attempt, as markers of the router already are.
-Neither is written into the stage yet.
+the stage's own code: a held net far from the unwired nets' pin boxes was
+given no shapes, and a routed net crossed one. The ECO routing step
+(`eco/route_nets.tcl`, `eco/check_routes.tcl`) now sets nets aside by
+the unwired nets' global route guides, keeps the nets within 1 um of
+those guides as regular routing (the router's incremental mode, which
+checks corner spacing to them), and runs the router's checker round the
+routed nets after each attempt, releasing a held net that a marker names
+into the next attempt. It was run on the ORFS example gcd only (one cell's
+nets rerouted: 0 markers naming a routed net, where holding every net as
+special wires left 6 corner spacing pairs); no run of this block has used
+it yet.
 
 | Check | State at run r17 |
 |---|---|
