@@ -8,9 +8,9 @@
 # session reads an attempt's result, in which every net has its own wires
 # again, and runs the router's checker on boxes round the routed nets and
 # the regular nets whose wires the router changed. A held net that a
-# marker names with one of those is released into the next attempt. The
-# result becomes the stage's when no held net is named, or after the last
-# attempt.
+# marker names with one of those stays regular routing in the next
+# attempt. The result becomes the stage's when no held net is named, or
+# after the last attempt.
 #
 # The checker works in fixed tiles of 7 by 7 GCells, so a box selects the
 # tiles that it meets, and markers of the base routes in those tiles come
@@ -34,9 +34,13 @@ read_kit
 read_db $report/routed_$attempt.odb
 set block [ord::get_db_block]
 
-# Fill has no wire and takes most of the memory. This session writes no
-# database, so it is taken out for good.
+# Fill has no wire and takes most of the memory, and the checker reads
+# every net's guides again at each box. This session writes no database,
+# so both are taken out for good.
 remove_fillers
+foreach net [$block getNets] {
+  $net clearGuides
+}
 
 # ----------------------------------------------------------------------------
 # Boxes round the routed nets
@@ -100,8 +104,8 @@ while {$merged} {
 # Checker
 # ----------------------------------------------------------------------------
 
-set found   [dict create]
-set release [dict create]
+set found [dict create]
+set named [dict create]
 set index   0
 foreach box $boxes {
   set output $report/check_${attempt}_$index.rpt
@@ -130,12 +134,12 @@ foreach box $boxes {
       continue
     }
     dict set found [list $type $sources $where] 1
-    # Power and ground nets are never released
+    # Power and ground nets are never named on
     foreach name $names {
       set net [$block findNet $name]
       if {![dict exists $routed $name] && $net ne "NULL" && ![$net isSpecial] &&
           [$net getSigType] ni {POWER GROUND}} {
-        dict set release $name 1
+        dict set named $name 1
       }
     }
   }
@@ -149,19 +153,35 @@ foreach marker [dict keys $found] {
   puts $file [join $marker " | "]
 }
 close $file
+
+# A named held net becomes regular routing in the next attempt, and one
+# that already was loses its wire and is routed with the patched nets
+set regular {}
+if {[file exists $report/regular.txt]} {
+  set file [open $report/regular.txt]
+  set regular [split [string trim [read $file]] \n]
+  close $file
+}
+set to_regular  [lmap name [dict keys $named] {expr {$name ni $regular ? $name : [continue]}}]
+set to_released [lmap name [dict keys $named] {expr {$name in $regular ? $name : [continue]}}]
 puts "Route check: attempt $attempt, [dict size $routed] routed nets in [llength $boxes] boxes,\
-  [dict size $found] markers name a routed net, [dict size $release] held nets named with one"
+  [dict size $found] markers name a routed net, [dict size $named] held nets named with one"
 
 # ----------------------------------------------------------------------------
 # Result
 # ----------------------------------------------------------------------------
 
-if {[dict size $release] && $attempt < $last} {
-  set file [open $report/released.txt a]
-  puts $file [join [dict keys $release] \n]
-  close $file
+if {[dict size $named] && $attempt < $last} {
+  foreach {list names} [list regular.txt $to_regular released.txt $to_released] {
+    if {[llength $names]} {
+      set file [open $report/$list a]
+      puts $file [join $names \n]
+      close $file
+    }
+  }
   file copy -force $report/routed_$attempt.odb $report/attempt_$attempt.odb
-  puts "Route check: attempt $attempt releases [dict size $release] held nets to attempt [expr {$attempt + 1}]"
+  puts "Route check: attempt $attempt makes [llength $to_regular] held nets regular routing and releases\
+    [llength $to_released] to attempt [expr {$attempt + 1}]"
   exit
 }
 

@@ -42,7 +42,7 @@ foreach {layer share} $route_layer_adjustments {
 # nets that an earlier attempt or its check released. They lose any wires
 # that they still have: every attempt routes them afresh.
 set lists [list $eco_build/patch/nets.txt]
-if {$attempt > 1} {
+if {[file exists $report/released.txt]} {
   lappend lists $report/released.txt
 }
 set touched {}

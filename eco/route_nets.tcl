@@ -4,11 +4,11 @@
 
 # A plain detailed route of the patched block reroutes the whole die from
 # its routed wires, which took over 30 GB and about 95 minutes a pass on
-# this block (run r08). Only the nets without wires and the nets beside
-# their global routes are therefore routing objects of the detailed
-# router. The nets round those are held as special wires, which the
-# router takes as fixed shapes, and the nets farther away are set aside.
-# Every held net gets its own wire and guides back afterwards.
+# this block (run r08). Every net that keeps its wires is therefore held
+# as special wires, which the router takes as fixed shapes, or set aside
+# when it is far from the unwired nets, and gets its own wire and guides
+# back afterwards. Nets that an earlier attempt's check named stay
+# regular routing.
 
 set report $eco_build/route
 
@@ -212,58 +212,31 @@ puts "Route: $joined nets set aside lie near the unwired nets' guides and are he
 
 # The detailed router checks spacing against special wires, but not
 # corner spacing or end-of-line rules, and in run r20 the routes beside
-# held nets left 10 corner spacing pairs. Held nets with a shape within
-# 1 um of an unwired net's guides therefore keep their own wires as
-# regular routing. The router's first three passes then run in its
-# incremental mode, which routes only nets without wires, and later
-# passes may reroute a regular net inside the worker that holds a marker.
-# The held nets round them bound those workers.
-set zone_bin [ord::microns_to_dbu 1.0]
-set zone [dict create]
-foreach net $unwired {
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    for {set x [expr {[$box xMin] / $zone_bin - 1}]} {$x <= [$box xMax] / $zone_bin + 1} {incr x} {
-      for {set y [expr {[$box yMin] / $zone_bin - 1}]} {$y <= [$box yMax] / $zone_bin + 1} {incr y} {
-        dict set zone $x,$y 1
-      }
-    }
-  }
-}
-
-proc in_zone {x0 y0 x1 y1} {
-  global zone zone_bin
-  for {set x [expr {$x0 / $zone_bin}]} {$x <= $x1 / $zone_bin} {incr x} {
-    for {set y [expr {$y0 / $zone_bin}]} {$y <= $y1 / $zone_bin} {incr y} {
-      if {[dict exists $zone $x,$y]} {
-        return 1
-      }
-    }
-  }
-  return 0
-}
-
+# held nets left 10 corner spacing pairs. A held net that
+# eco/check_routes.tcl named beside a routed net in an earlier attempt
+# keeps its own wire as regular routing, so that the router sees every
+# rule to it. With such nets the router's first three passes run in its
+# incremental mode, which routes only nets without wires. Every net
+# within 1 um of the unwired nets' guides as regular routing (16,172
+# nets, run r21) took 28.6 GB in the first fifth of the first pass, as
+# the whole block did in run r08, and was stopped.
 set regular [dict create]
-dict for {net wire} $held {
-  if {[dict exists $aside $net] || ![llength [$net getGuides]]} continue
-  set found 0
-  foreach swire [$net getSWires] {
-    foreach sbox [$swire getWires] {
-      if {[in_zone [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]} {
-        set found 1
-        break
-      }
-    }
-    if {$found} break
-  }
-  if {$found} {
+if {[file exists $report/regular.txt]} {
+  set file [open $report/regular.txt]
+  set names [split [string trim [read $file]] \n]
+  close $file
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || ![dict exists $held $net] || ![llength [$net getGuides]]} continue
+    set wire [dict get $held $net]
     release_net $net
     $wire attach $net
     dict set regular $net [wire_words $wire]
     dict unset held $net
+    dict unset aside $net
   }
 }
-puts "Route: [dict size $regular] held nets within 1 um of the unwired nets' guides keep their wires as regular routing"
+puts "Route: [dict size $regular] held nets named by an earlier check keep their wires as regular routing"
 
 # Held nets keep their guides in the database, but the detailed router
 # must not see them, so they are taken out here and put back afterwards

@@ -45,14 +45,15 @@ and one M3.S.6 deck marker (record r20, section 4). The short comes from
 the stage's own code: a held net far from the unwired nets' pin boxes was
 given no shapes, and a routed net crossed one. The ECO routing step
 (`eco/route_nets.tcl`, `eco/check_routes.tcl`) now sets nets aside by
-the unwired nets' global route guides, keeps the nets within 1 um of
-those guides as regular routing (the router's incremental mode, which
-checks corner spacing to them), and runs the router's checker round the
-routed nets after each attempt, releasing a held net that a marker names
-into the next attempt. It was run on the ORFS example gcd only (one cell's
-nets rerouted: 0 markers naming a routed net, where holding every net as
-special wires left 6 corner spacing pairs); no run of this block has used
-it yet.
+the unwired nets' global route guides, and after each attempt runs the
+router's checker round the routed nets. A held net that a marker names
+beside a routed net keeps its wire as regular routing in the next
+attempt, where the router checks every rule to it. On the ORFS example
+gcd (one cell's nets rerouted) the markers naming a routed net went from
+6 to 3, 1 and 0 in four attempts. Keeping every net within 1 um of the
+unwired nets' guides as regular routing (16,172 nets) took 28.6 GB in the
+first fifth of the router's first pass on this block and was stopped
+(run r21).
 
 | Check | State at run r17 |
 |---|---|
