@@ -37,7 +37,11 @@ r20_clean_flow_to_timing_eco) took a clean checkout through detailed
 routing and the timing ECO stage (42 cells, 90 nets routed, every
 timing and slew figure met on extracted parasitics after its routing),
 and ended there without a sign-off verdict; the figures of the table are
-still those of run r17.
+still those of run r17. Run r21 (a clean checkout of c39c104, record
+r21_eco_route_check) repeated r20 to the repair stage marker for marker,
+with detailed routing in 2 hours 53 minutes, and then ran the rewritten
+ECO routing step of the timing ECO stage (commit 4e4257c); its result is
+in the record where the run reached it.
 
 On r20's final database `signoff run --only routing,drc` found 10
 corner spacing pairs and one M6 short at the timing ECO stage's routes,
@@ -130,7 +134,10 @@ The open items are these, the first ones also in `signoff/pending`:
   `signoff run`. On its routes setup missed by 25.0 ps on 16 endpoints
   (closed by 51 threshold swaps), hold at FF by 0.8 ps on 3 and slew on
   13 pins, and the timing ECO stage added 42 cells and routed 90 nets in
-  18 minutes; the run ended there, without sign-off figures.
+  18 minutes; the run ended there, without sign-off figures. Run r21
+  (c39c104, clean checkout) reached the end of the repair stage in 4
+  hours 24 minutes, with the router's iterations 0 to 2 in 149 minutes
+  against 175 in r20 on the same markers.
 - A marked directory way that takes one more bit flip can decode as
   correctable and lose its mark, a limit of the SEC-DED code.
 - The scrub revision is not signed off; section "Scrub revision" below
@@ -191,7 +198,7 @@ have a typical timing view only.
 | M7 reservation | a third of the tracks free | 33.6% of the tracks in bands, no block metal in them | run r11, final database |
 | Global-route overflow | none | 0, after 9 extra iterations | run r11 |
 | SRAM pins and DRC | every pin reached, no violation | run r13: 0 router violations, `drc` and `lvs` pass; run r17: `lvs` passes, 5 router and 2 deck markers at the timing ECO's routes | runs r13, r17 |
-| `make signoff` run time | about 4.5 hours | 5 h 37 min in r11, of which detailed routing 2 h 41 min and `signoff run` 1 h 31 min; in r13 about 7 hours to the sign-off verdict, of which global routing 79 min, detailed routing 3 h 49 min and `signoff run` 63 min; in r20 5 h 30 min from a clean checkout to the detailed route's end (global route stage 45 min, detailed routing 3 h 25 min), not run to the verdict | runs r11, r13, r20 |
+| `make signoff` run time | about 4.5 hours | 5 h 37 min in r11, of which detailed routing 2 h 41 min and `signoff run` 1 h 31 min; in r13 about 7 hours to the sign-off verdict, of which global routing 79 min, detailed routing 3 h 49 min and `signoff run` 63 min; in r20 5 h 30 min from a clean checkout to the detailed route's end (global route stage 45 min, detailed routing 3 h 25 min), not run to the verdict; in r21 4 h 24 min to the end of the repair stage (detailed routing 2 h 59 min) | runs r11, r13, r20, r21 |
 
 ## Repository
 
