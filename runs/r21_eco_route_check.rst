@@ -118,4 +118,42 @@ and handed it on::
 3. Timing ECO stage on the r21 routes
 =====================================
 
-Not yet recorded.
+``make final`` at commit 4e4257c ran the timing ECO stage from 00:26 to
+01:39 (73 minutes, against 18 in r20) and the final stage to 01:45. The
+patch was that of r20, 42 cells and 84 nets. Each routing attempt took
+about 17 minutes and its check about 5::
+
+   Route: 240 nets without wires, 64426 nets held as fixed shapes, 6121 set aside
+   Route: 2 nets set aside lie near the unwired nets' guides and are held as fixed shapes, 6119 stay aside
+   Route check: attempt 1, 90 routed nets in 18 boxes, 16 markers name a routed net, 10 held nets named with one
+   Route check: attempt 2, 94 routed nets in 17 boxes, 2 markers name a routed net, 2 held nets named with one
+   Route check: attempt 3, 91 routed nets in 18 boxes, 0 markers name a routed net, 0 held nets named with one
+   Figures: after ECO                0.0        0.0      0      0.0      0.0      0       0.0      0      0
+
+The first check found the 10 corner spacing pairs that the sign-off
+command found on r20's final database (the probe of r20 had missed one
+of them) and 6 markers of net31330 alone, and no short. With the 10 held
+nets as regular routing, the second attempt left 2 pairs, one of them
+with the clock net ``clknet_0_u_egress_4.staging_slot[2].entry_clock``,
+and the third none. In the attempts with regular nets the router's first
+pass took 5.0 minutes against 3.2 without them. Every timing and slew
+figure was met on extracted parasitics after the routing.
+
+.. list-table:: Timing ECO routing, runs r20 and r21
+   :header-rows: 1
+
+   * - Figure
+     - r20
+     - r21
+   * - Attempts
+     - 1
+     - 3
+   * - Router markers at the end
+     - 0
+     - 0
+   * - Checker markers naming a routed net
+     - not run (probe: 17)
+     - 16, 2, 0
+   * - Stage time
+     - 18 min
+     - 73 min
