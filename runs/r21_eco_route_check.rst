@@ -157,3 +157,17 @@ figure was met on extracted parasitics after the routing.
    * - Stage time
      - 18 min
      - 73 min
+
+4. Routing and DRC sign-off
+===========================
+
+``signoff run signoff/emmett_dir.toml --only routing,drc -j 10`` on the
+r21 final database (20 and 24 minutes) passed every item of both checks
+but the pending rows, which had nothing left under them and were removed::
+
+   FAIL  routing      6 of 7 items passed, 1188 s
+           fail pending/*: nothing fails under the pending row emmett_dir:routing: remove the row
+   FAIL  drc          3 of 4 items passed, 1412 s
+           fail pending/*: nothing fails under the pending row emmett_dir:drc: remove the row
+
+No other check of the command was run on this database.

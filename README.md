@@ -40,8 +40,10 @@ and ended there without a sign-off verdict; the figures of the table are
 still those of run r17. Run r21 (a clean checkout of c39c104, record
 r21_eco_route_check) repeated r20 to the repair stage marker for marker,
 with detailed routing in 2 hours 53 minutes, and then ran the rewritten
-ECO routing step of the timing ECO stage (commit 4e4257c); its result is
-in the record where the run reached it.
+ECO routing step of the timing ECO stage (commit 4e4257c): 3 attempts,
+every figure met after routing, and `signoff run --only routing,drc` on
+its final database found no routing or deck marker (both pending rows
+removed). The other checks were not run on r21.
 
 On r20's final database `signoff run --only routing,drc` found 10
 corner spacing pairs and one M6 short at the timing ECO stage's routes,
