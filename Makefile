@@ -166,31 +166,51 @@ ci-flow: $(BUILD)/place/place.odb
 eco-handoff: $(ECO_BUILD)/views/emmett_dir.lef
 	$(call handoff,$(ECO_BUILD))
 
-# The flow through the final views, the command and the project's own
-# checks, for the base revision and then the scrub revision. Every step
-# runs even when an earlier one failed, and the target fails at the end if
-# any step failed.
-SIGNOFF_STEPS := handoff signoff-command fourstate fourstate-netlist scan-shift-final check-floorplan check-final \
-                 eco-handoff eco-signoff-command eco-fourstate eco-scan-shift
-SIGNOFF_LOG   := build/signoff/emmett_dir.log
+# The flow through the base revision's final database, then two lines of
+# steps side by side: the base revision's views, the command and the
+# project's own checks, and beside them the scrub revision's ECO stage from
+# that database, its command and its simulations. Each line runs its steps
+# in order, every step even when an earlier one failed, and the target
+# fails at the end if any step failed. The lines share only the base
+# revision's results, which the first step has made.
+SIGNOFF_BASE_STEPS := handoff signoff-command fourstate fourstate-netlist scan-shift-final check-floorplan check-final
+SIGNOFF_ECO_STEPS  := eco-handoff eco-signoff-command eco-fourstate eco-scan-shift
+SIGNOFF_LOG        := build/signoff/emmett_dir.log
+SIGNOFF_STEPS_DIR  := build/signoff/steps
 
 # Under make -n the steps' make lines still run, as dry runs, so their
 # verdicts mean nothing and are not printed.
 DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))
 
-.PHONY: signoff signoff-command
-signoff:
-	@status=0; \
-	verdicts=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step; then verdict=pass; else verdict=FAIL; status=1; fi; \
+# One line of steps: $(1) names it, $(2) lists its steps. Each step's
+# verdict, with the command's last line where it ran, goes to the line's
+# file, and the line's exit status to its own file.
+define signoff_line
+	status=0; : > $(SIGNOFF_STEPS_DIR)/$(1).txt; \
+	for step in $(2); do \
+	  started=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step > $(SIGNOFF_STEPS_DIR)/$$step.log 2>&1; then verdict=pass; else verdict=FAIL; status=1; fi; \
 	  if [ $$step = signoff-command ] && [ -s $(SIGNOFF_LOG) ]; then verdict="$$verdict  $$(tail -n 1 $(SIGNOFF_LOG))"; fi; \
 	  if [ $$step = eco-signoff-command ] && [ -s $(ECO_SIGNOFF_LOG) ]; then verdict="$$verdict  $$(tail -n 1 $(ECO_SIGNOFF_LOG))"; fi; \
-	  verdicts="$$verdicts$$(printf '%-20s %s' $$step "$$verdict")\n"; \
+	  printf '%-20s %4d min  %s\n' $$step $$(( ($$(date +%s) - started) / 60 )) "$$verdict" >> $(SIGNOFF_STEPS_DIR)/$(1).txt; \
 	done; \
+	echo $$status > $(SIGNOFF_STEPS_DIR)/$(1).status
+endef
+
+.PHONY: signoff signoff-command
+signoff:
+	@mkdir -p $(SIGNOFF_STEPS_DIR); \
+	rm -f $(SIGNOFF_STEPS_DIR)/*; \
+	if $(MAKE) --no-print-directory final; then flow=pass; else flow=FAIL; fi; \
 	$(if $(DRY_RUN),exit 0;) \
-	printf '\nSign-off steps\n%b' "$$verdicts"; \
-	exit $$status
+	if [ $$flow = FAIL ]; then echo "make final failed: no sign-off step was run"; exit 1; fi; \
+	echo "Step logs in $(SIGNOFF_STEPS_DIR)"; \
+	( $(call signoff_line,base,$(SIGNOFF_BASE_STEPS)) ) & base=$$!; \
+	( $(call signoff_line,eco,$(SIGNOFF_ECO_STEPS)) ) & eco=$$!; \
+	wait $$base; wait $$eco; \
+	printf '\nSign-off steps, base revision\n'; cat $(SIGNOFF_STEPS_DIR)/base.txt; \
+	printf '\nSign-off steps, scrub revision\n'; cat $(SIGNOFF_STEPS_DIR)/eco.txt; \
+	test "$$(cat $(SIGNOFF_STEPS_DIR)/base.status $(SIGNOFF_STEPS_DIR)/eco.status)" = "$$(printf '0\n0')"
 
 # The command's report stays in build/signoff/emmett_dir, which every run
 # empties, so its output is kept beside that folder. SIGNOFF_ARGS=--record

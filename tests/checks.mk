@@ -23,10 +23,13 @@ define check_run
 	grep -Eq '^[0-9]+ passed, 0 failed$$' $(2) && test $$status -eq 0
 endef
 
+# The models are written to a file of the recipe's own and then moved into
+# place, so that the two revisions' checks of make signoff, which run side
+# by side, never compile a file that the other is writing.
 .PHONY: vt-models
 vt-models:
 	mkdir -p $(dir $(VT_MODELS))
-	tclsh tests/scan/vt_models.tcl $(CELL_MODEL_DIR) $(VT_MODELS)
+	tclsh tests/scan/vt_models.tcl $(CELL_MODEL_DIR) $(VT_MODELS).$$$$ && mv -f $(VT_MODELS).$$$$ $(VT_MODELS)
 
 # ----------------------------------------------------------------------------
 # Four-state simulation
