@@ -140,10 +140,34 @@ proc is_near {extent near} {
 # shorted a net set aside this way on M6, so after the global route the
 # unwired nets' guides choose again, and a net set aside near them gets
 # its shapes before the detailed route.
+# Held nets that an earlier check named stay regular routing (below), and
+# the router may move their wires anywhere along their guides. In the
+# scrub revision's run on r21 one such net, 50 um long, was moved beside
+# a net set aside far from every unwired net and shorted it on M5, so the
+# guides of these nets choose the held nets too, as the unwired nets'
+# pin boxes and guides do.
+set regular_nets {}
+if {[file exists $report/regular.txt]} {
+  set file [open $report/regular.txt]
+  foreach name [split [string trim [read $file]] \n] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      lappend regular_nets $net
+    }
+  }
+  close $file
+}
+
 set near [dict create]
 foreach net $unwired {
   set box [$net getTermBBox]
   if {[$box xMin] <= [$box xMax]} {
+    mark_bins near [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+foreach net $regular_nets {
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
     mark_bins near [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
@@ -192,6 +216,12 @@ foreach net $unwired {
   if {[$box xMin] <= [$box xMax]} {
     mark_bins near [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    mark_bins near [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+foreach net $regular_nets {
   foreach guide [$net getGuides] {
     set box [$guide getBox]
     mark_bins near [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
