@@ -29,8 +29,10 @@ which stopped there. Run r17 took the r13 databases through the timing ECO
 stage, so it has no global route of its own, and its DRC count is the
 sign-off command's 5 router and 2 deck markers. Run r18 routed the r13
 global route database again with other layer shares and no repair. The
-figures of r19 are the global route stage's estimates. Those of r21 are
-the timing ECO stage's, on extracted parasitics after its routing.
+figures of r19 are the global route stage's estimates. Run r21 ran to
+the repair stage at commit c39c104, the timing ECO and final stages at
+4e4257c and the sign-off command at d049afc, whose flow files are those
+of 4e4257c; its figures are the command's.
 
 =====  =========  ==============  ========  ========  =========  ==========  ======  ==========  =========================
 Run    Commit     Stage           WNS ps    TNS ps    Hold ps    Overflow    DRC     Area um2    Record
@@ -54,5 +56,5 @@ r17    5b42e53    sign-off        +3.8      0         +5.1       n/a         7  
 r18    284987f    global route    n/a       n/a       n/a        0           n/a     n/a         r18_detailed_route_time.rst
 r19    30183e8    global route    +10.0     0         +15.0      0           n/a     36,778      r19_flow_to_global_route.rst
 r20    8361622    timing ECO      0.0       0         0.0        0           0       n/a         r20_clean_flow_to_timing_eco.rst
-r21    c39c104    timing ECO      0.0       0         0.0        0           0       n/a         r21_eco_route_check.rst
+r21    d049afc    sign-off        +4.5      0         +1.1       0           0       37,108      r21_eco_route_check.rst
 =====  =========  ==============  ========  ========  =========  ==========  ======  ==========  =========================

@@ -171,3 +171,110 @@ but the pending rows, which had nothing left under them and were removed::
            fail pending/*: nothing fails under the pending row emmett_dir:drc: remove the row
 
 No other check of the command was run on this database.
+
+5. Full sign-off of the final database
+======================================
+
+At commit d049afc, whose flow files are those of 4e4257c, the steps of
+``make signoff`` for the base revision ran one after another on the r21
+databases, beside the scrub revision's ECO stage (record r22): ``make
+handoff`` (6 minutes), ``make signoff-command SIGNOFF_ARGS="--record -j
+8"`` (84 minutes), ``fourstate``, ``fourstate-netlist``,
+``scan-shift-final`` (7 minutes), ``check-floorplan`` and
+``check-final`` (5 minutes). Every step passed. This is not one
+``make signoff`` from a clean checkout: the flow ran to the repair stage at
+commit c39c104, the timing ECO and final stages at 4e4257c, and the
+sign-off steps at d049afc. The command's verdict::
+
+   SIGNOFF PASS emmett_dir: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+.. list-table:: Main figures of the sign-off command on the r21 final database
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Setup, func, SS
+     - +4.5 ps, ``u_dir.candidate[1].terms[1].way_sharers[0]`` to ``u_bank_3.bank_macro/wd_in[126]``
+   * - Setup, func, TT and FF
+     - +222.6 and +299.0 ps, ``sock4_tx_credit`` to ``u_egress_4.credit_count[5]``
+   * - Hold, func, SS and TT
+     - +19.2 and +11.7 ps, scan paths into SI pins
+   * - Hold, func, FF
+     - +1.1 ps, ``u_ingress_5.input_data[20]`` to ``u_ingress_5.queue.register_file/wdata_in[20]``
+   * - Slew, SS
+     - 0 pins over; worst 313.4 ps against 320 ps
+   * - Capacitance, FF
+     - 0 pins over; worst 21.39 fF against 23.04 fF
+   * - Port register skew, ``clk``
+     - 37.9 ps at SS against 50 ps; 0 of 1,112 port registers over
+   * - Clock slew, TT
+     - 58.2 ps against 60 ps
+   * - Routing
+     - 0 opens of 70,787 signal nets, 0 shorts, 0 rule violations
+   * - DRC deck
+     - 0 judged markers on 144 of 720 windows; 78,064 markers in 15 rules that stock blocks break too are not judged
+   * - Static IR drop
+     - 1.48% on VDD, 1.39% on VSS, against 3%
+   * - Power
+     - 198.1 mW on the ``workload`` test at TT
+   * - LVS, equivalence, gate simulation, mutants, coverage
+     - 7 of 7, 6 of 6, 22 of 22, 2 of 2, 3 of 3
+
+The project's own checks on the same databases: the four-state simulation
+passed 34 of 34 on the RTL and on the synthesized netlist, the scan shift
+through every chain of the final netlist passed, the floorplan and M7
+checks passed 111 of 111, the SLVT share was 9.8% of 67,897 cells against
+32%, and every macro clock pin lay 41.0 to 69.6 ps ahead of the mean
+``clk`` register arrival at SS (436.3 ps) with the final SPEF, inside the
+specification's window of 35 to 85 ps (``scripts/macro_lead.tcl``). The
+``macro_lead`` pending row is removed.
+
+The worst setup path at SS, from the command's report (clock tree
+buffers between ``clkbuf_1_1_1_clk_regs`` and the leaf left out)::
+
+   Startpoint: u_dir.candidate[1].terms[1].way_sharers[0]$_DFF_P_
+   Endpoint: u_bank_3.bank_macro (rising edge-triggered flip-flop clocked by clk)
+        2   17.7026    0.0653    0.0370    0.0370 ^ clk (in)
+       30   22.8828    0.0457    0.0813    0.4663 ^ clkbuf_leaf_171_clk_regs/Y (BUFx8_ASAP7_75t_L)
+        4   18.4729    0.2396    0.1602    0.6282 ^ u_dir.candidate[1].terms[1].way_sharers[0]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+        1    1.8695    0.0257    0.1190    0.7471 v _47057_/Y (XNOR2x2_ASAP7_75t_R)
+        2    4.3010    0.0413    0.0608    0.8080 ^ _47058_/Y (XNOR2x2_ASAP7_75t_R)
+        1    0.8854    0.0159    0.0657    0.8736 v _47062_/Y (XNOR2x2_ASAP7_75t_R)
+        2    2.3054    0.0214    0.0318    0.9054 ^ _47063_/Y (XNOR2x2_ASAP7_75t_SL)
+        1    0.9115    0.0128    0.0345    0.9399 v _47093_/Y (XNOR2x2_ASAP7_75t_SL)
+        1    0.9728    0.0129    0.0245    0.9644 v _47094_/Y (XNOR2x2_ASAP7_75t_SL)
+        1    0.6208    0.0116    0.0270    0.9914 ^ _47095_/Y (XNOR2x2_ASAP7_75t_SL)
+        2   37.7405    0.2162    0.0842    1.0756 ^ _47096_/Y (AND2x2_ASAP7_75t_SL)
+        2   16.6808    0.0584    0.0818    1.1574 ^ place12970/Y (BUFx5_ASAP7_75t_L)
+        2   28.2099    0.1268    0.0699    1.2273 ^ place12968/Y (BUFx3_ASAP7_75t_L)
+                       0.1479    0.0540    1.2813 ^ u_bank_3.bank_macro/wd_in[126] (fakeram7_256x256)
+        1   25.2230    0.0704    0.0568    1.3635 ^ u_bank_3.bank_macro_clock_buffer/Y (BUFx5_ASAP7_75t_L)
+                       0.0530    0.0023    1.3658 ^ u_bank_3.bank_macro/clk (fakeram7_256x256)
+                                -0.0300    1.3358   clock uncertainty
+                                -0.0500    1.2858   library setup time
+                                           0.0045   slack (MET)
+
+The worst hold path at FF::
+
+   Startpoint: u_ingress_5.input_data[20]$_DFF_P_
+   Endpoint: u_ingress_5.queue.register_file
+                       0.0192    0.0012    0.2330 ^ u_ingress_5.input_data[20]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+        2    2.8786    0.0234    0.0365    0.2695 ^ u_ingress_5.input_data[20]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+        1    0.5918    0.0057    0.0158    0.2853 ^ hold23277/Y (BUFx2_ASAP7_75t_R)
+        1    0.5571    0.0047    0.0043    0.2896 v _59319_/Y (INVx1_ASAP7_75t_R)
+        2    8.9150    0.0255    0.0172    0.3067 v place17114/Y (BUFx2_ASAP7_75t_L)
+                       0.0201    0.0030    0.3097 v u_ingress_5.queue.register_file/wdata_in[20] (fakeregfile_64x64)
+                       0.0351    0.0057    0.2486 ^ u_ingress_5.queue.register_file/wclk (fakeregfile_64x64)
+                                 0.0100    0.2586   clock uncertainty
+                                 0.0500    0.3086   library hold time
+                                           0.0011   slack (MET)
+
+Both worst paths end at SRAM macro pins, whose timing views are typical
+only, so both slacks are estimates. The hold margin at FF is 1.1 ps.
+
+Run time from the checkout: 4 hours 24 minutes to the repair stage, 73
+minutes of timing ECO and 6 minutes of final stage, then 6 minutes of
+views, 84 minutes of the command (with the scrub revision's ECO stage on
+4 threads beside it) and 12 minutes of the project's checks: about 7
+hours 25 minutes of run time for the base revision, against the target
+of about 4.5 hours for the whole ``make signoff``.
