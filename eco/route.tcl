@@ -17,7 +17,7 @@ set_thread_count $::env(ECO_THREADS)
 # A later attempt starts from the database that the one before wrote,
 # or that eco/check_routes.tcl copied from it
 set attempt [expr {[info exists ::env(ECO_ROUTE_ATTEMPT)] ? $::env(ECO_ROUTE_ATTEMPT) : 1}]
-set last    [expr {[info exists ::env(ECO_ROUTE_LAST)] ? $::env(ECO_ROUTE_LAST) : 4}]
+set last    [expr {[info exists ::env(ECO_ROUTE_LAST)] ? $::env(ECO_ROUTE_LAST) : 6}]
 if {$attempt < 1 || $attempt > $last} {
   error "attempt $attempt is not one of 1 to $last"
 }
@@ -73,9 +73,13 @@ foreach net $touched {
 # New cells stand where fill stood, under base wires that the router ran
 # over the fill. A held M2 wire over a new cell takes that track from its
 # pins for good, and where no M2 track over a cell is left free, the
-# router cannot reach its pins in any pass. Held nets with M2 over such a
-# cell lose their wires in the first attempt and are routed with the
-# patched nets.
+# router cannot reach its pins in any pass. A held M2 wire or via can also
+# lie on an M2 shape of the new cell itself, a pin or an obstruction (the
+# scan flops have both), and the router, which takes held wires as fixed,
+# leaves that short in place: in the scrub revision's run on r21, one
+# base net's M2 wire crossed the internal M2 of two new scan flops. Held
+# nets in either case lose their wires in the first attempt and are
+# routed with the patched nets.
 proc m2_tracks {net boxes} {
   set found {}
   set paths [odb::dbWirePathItr]
@@ -107,15 +111,102 @@ proc m2_tracks {net boxes} {
   return $found
 }
 
-if {$attempt == 1} {
+# The M2 shapes of a placed cell, pins and obstructions, each grown by
+# $grow on every side. The master's shapes are turned by the cell's
+# orientation within its box; standard cells take R0, MX, MY and R180.
+proc cell_m2_boxes {inst grow} {
+  set master [$inst getMaster]
+  set width  [$master getWidth]
+  set height [$master getHeight]
+  set box    [$inst getBBox]
+  set x0     [$box xMin]
+  set y0     [$box yMin]
+  set orient [$inst getOrient]
+  if {$orient ni {R0 MX MY R180}} {
+    error "cell [$inst getName] has orientation $orient"
+  }
+  set shapes {}
+  foreach obstruction [$master getObstructions] {
+    set layer [$obstruction getTechLayer]
+    if {$layer ne "NULL" && [$layer getName] eq "M2"} {
+      lappend shapes $obstruction
+    }
+  }
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach geometry [$mpin getGeometry] {
+        if {[$geometry getTechLayer] ne "NULL" && [[$geometry getTechLayer] getName] eq "M2"} {
+          lappend shapes $geometry
+        }
+      }
+    }
+  }
   set boxes {}
+  foreach shape $shapes {
+    set xl [$shape xMin]
+    set xh [$shape xMax]
+    set yl [$shape yMin]
+    set yh [$shape yMax]
+    if {$orient in {MY R180}} {
+      lassign [list [expr {$width - $xh}] [expr {$width - $xl}]] xl xh
+    }
+    if {$orient in {MX R180}} {
+      lassign [list [expr {$height - $yh}] [expr {$height - $yl}]] yl yh
+    }
+    lappend boxes [list [expr {$x0 + $xl - $grow}] [expr {$y0 + $yl - $grow}] \
+                        [expr {$x0 + $xh + $grow}] [expr {$y0 + $yh + $grow}]]
+  }
+  return $boxes
+}
+
+# Whether a wire has an M2 segment, or a via with a layer on M2, that
+# meets one of the boxes
+proc m2_meets {net boxes} {
+  set paths [odb::dbWirePathItr]
+  set path  [odb::dbWirePath]
+  set entry [odb::dbWirePathShape]
+  $paths begin [$net getWire]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $entry]} {
+      set shape [$entry cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        if {"M2" ni [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]} continue
+      } elseif {[[$shape getTechLayer] getName] ne "M2"} {
+        continue
+      }
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {[$shape xMin] < $x1 && [$shape xMax] > $x0 && [$shape yMin] < $y1 && [$shape yMax] > $y0} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+if {$attempt == 1} {
+  # The M2 shapes of the new cells, grown by the M2 spacing less one unit,
+  # so that a held shape at the spacing or farther does not meet them
+  set m2      [[ord::get_db_tech] findLayer M2]
+  set grow    [expr {[$m2 getSpacing] - 1}]
+  set boxes   {}
+  set m2boxes {}
   set file [open $eco_build/patch/cells.txt]
   foreach line [split [read $file] \n] {
     set words [split $line]
     if {[lindex $words 0] ne "added"} continue
     set inst [$block findInst [lindex $words 1]]
+    if {$inst eq "NULL"} {
+      error "added cell [lindex $words 1] is missing from the database"
+    }
     set box  [$inst getBBox]
     lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend m2boxes {*}[cell_m2_boxes $inst $grow]
   }
   close $file
 
@@ -135,6 +226,7 @@ if {$attempt == 1} {
   set reach [ord::microns_to_dbu 10.0]
   set taken [dict create]
   set over  [dict create]
+  set on_m2 {}
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL" || $net in $touched} continue
     set terms [$net getTermBBox]
@@ -144,6 +236,9 @@ if {$attempt == 1} {
     foreach {index y} [m2_tracks $net $boxes] {
       dict set taken $index $y 1
       dict set over $index $net 1
+    }
+    if {[m2_meets $net $m2boxes]} {
+      lappend on_m2 $net
     }
   }
 
@@ -156,7 +251,9 @@ if {$attempt == 1} {
       lappend crossing {*}[dict keys $nets]
     }
   }
-  set crossing [lsort -unique $crossing]
+  puts "Route: [llength $on_m2] held nets have M2 within spacing of a new cell's M2 pin or obstruction and are\
+    routed with the patched nets"
+  set crossing [lsort -unique [concat $crossing $on_m2]]
   foreach net $crossing {
     odb::dbWire_destroy [$net getWire]
     lappend touched $net

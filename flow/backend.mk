@@ -48,8 +48,10 @@ $(BUILD)/repair/repair.odb: $(BUILD)/repair/inputs.sha256
 # and eco/check_routes.tcl runs the router's checker round the routed
 # nets: it writes attempt_N.odb when a marker names a held net beside a
 # routed one, and route.odb otherwise or after the last attempt. $(1) is
-# the environment and openroad command, $(2) the route folder.
-ECO_ROUTE_ATTEMPTS := 1 2 3 4
+# the environment and openroad command, $(2) the route folder. The scrub
+# revision's patch on r21 still left 9 and 19 checker markers naming a
+# routed net after four attempts (35, 22, 9 and 35, 19, 19), so it has six.
+ECO_ROUTE_ATTEMPTS := 1 2 3 4 5 6
 
 define eco_route
 	for attempt in $(ECO_ROUTE_ATTEMPTS); do \
