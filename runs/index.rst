@@ -32,7 +32,9 @@ global route database again with other layer shares and no repair. The
 figures of r19 are the global route stage's estimates. Run r21 ran to
 the repair stage at commit c39c104, the timing ECO and final stages at
 4e4257c and the sign-off command at d049afc, whose flow files are those
-of 4e4257c; its figures are the command's.
+of 4e4257c; its figures are the command's. Run r22a is the scrub
+revision's ECO stage on the r21 final database, with the figures of its
+sign-off command, whose DRC count is 8 routing and 2 deck markers.
 
 =====  =========  ==============  ========  ========  =========  ==========  ======  ==========  =========================
 Run    Commit     Stage           WNS ps    TNS ps    Hold ps    Overflow    DRC     Area um2    Record
@@ -57,4 +59,5 @@ r18    284987f    global route    n/a       n/a       n/a        0           n/a
 r19    30183e8    global route    +10.0     0         +15.0      0           n/a     36,778      r19_flow_to_global_route.rst
 r20    8361622    timing ECO      0.0       0         0.0        0           0       n/a         r20_clean_flow_to_timing_eco.rst
 r21    d049afc    sign-off        +4.5      0         +1.1       0           0       37,108      r21_eco_route_check.rst
+r22a   d049afc    ECO sign-off    +4.5      0         +0.7       n/a         10      n/a         r22_scrub_eco_on_r21.rst
 =====  =========  ==============  ========  ========  =========  ==========  ======  ==========  =========================

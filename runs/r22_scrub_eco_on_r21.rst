@@ -1,0 +1,137 @@
+.. ----------------------------------------------------------------------------
+.. r22_scrub_eco_on_r21.rst    Scrub revision on the signed-off r21 database
+.. ----------------------------------------------------------------------------
+
+===========================================
+r22 Scrub revision on the r21 final database
+===========================================
+
+Run r21's final database passed sign-off (record r21, section 5). Run
+r22 took it through the ECO stage of the scrub revision three times:
+r22a with the code of commit d049afc, r22b with the fix of commit
+a1dfb89, and r22c with that of 4810abe. Each used the scrub revision's
+synthesis that r21's clone had built (``make eco-synth``) and r21's base
+build (``ECO_BASE_BUILD``).
+
+1. Run r22a (commit d049afc, 4 threads)
+=======================================
+
+``make eco-handoff`` ran from 03:27 to 05:44 (137 minutes), beside the
+base revision's sign-off steps: patch 14 minutes, routing 82, repair 10,
+timing ECO 14, final 7 and views 10. The patch was that of the earlier
+runs::
+
+   Patch: 540 endpoints changed, 8 of them on new registers
+   Patch: 0 unchanged endpoints differ between the database and the patched netlist
+   Patch: 76 cells added, 0 base cells moved, 368 fill cells under new cells removed, 872181 put back
+   Patch: new cells in bank channels 0, beside error_log 72, elsewhere 4
+
+The 8 flops of ``u_error.scrub_count`` joined two ``clk`` leaves within
+1.4 um and chain 17, which grew to 472 flops. The routing step took all
+four attempts, and its check named fewer markers after each without
+reaching none::
+
+   Route: attempt 1 releases 2 held nets to attempt 2
+   Route check: attempt 2, 139 routed nets in 1 boxes, 35 markers name a routed net, 26 held nets named with one
+   Route check: attempt 3, 152 routed nets in 1 boxes, 22 markers name a routed net, 12 held nets named with one
+   Route check: attempt 4, 146 routed nets in 1 boxes, 9 markers name a routed net, 5 held nets named with one
+   Route check: WARNING 9 markers that name a routed net are left, listed in build/emmett_dir_eco/route/check_4.rpt
+
+The repair stage closed a setup miss of 17.3 ps with threshold swaps, and
+the timing ECO stage added 4 hold buffers (hold -6.9 ps at
+``u_error.inject[3]`` SI), routed their 8 nets in one attempt with no
+checker marker, and met every figure.
+
+``signoff run signoff/emmett_dir_eco.toml -j 6`` on that database (92
+minutes) gave::
+
+   SIGNOFF FAIL emmett_dir_eco (not signed off): 25 passed; failed: routing, drc, lvs, record; open: equiv; not applicable: antenna, rebuilt, levels, faults
+
+.. list-table:: Sign-off of run r22a
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - pass; setup +4.5 ps at SS, hold +19.2, +11.7 and +0.7 ps at SS, TT and FF
+   * - electrical
+     - pass; worst slew 314.0 ps at SS
+   * - frozen
+     - pass; 0 changes to ports, clock tree, placement, pins, pin order and outline
+   * - goals
+     - pass; 80 cells added or moved against at most 250; die 69,056 um2
+   * - bench, coverage, mutants, gatesim, rtl
+     - pass, 16 of 16, 3 of 3, 2 of 2, 24 of 24, 7 of 7
+   * - equiv
+     - open under its ``tool:`` row: 234 registers and 184 macro inputs undecided, as in r14
+   * - lvs
+     - fail: net20429 shorted to the inside of ``u_error.scrub_count[4]`` and ``[6]``, and net12988 to net14258
+   * - routing
+     - fail: corner spacing 2 on M2, 2 on M3, 1 on M5; shorts 2 on M2 (the same flops and net20429) and 1 on M5 (net12988 and net14258)
+   * - drc
+     - fail: 2 M3.S.6 corner-to-corner markers, at the M3 corner spacing pairs
+   * - record
+     - error: ``runs/signoff.csv`` has no row for ``emmett_dir_eco`` (the run had no ``--record``)
+
+Every corner spacing pair and the M5 short that sign-off found are
+among the 9 markers that the routing step's check had left. The M2
+shorts are not: the check boxes only the routed nets, and net20429 was
+a held net.
+
+2. Causes
+=========
+
+The M5 short: net12988 was a held net named by the check after attempt
+2, so it stayed regular routing in attempts 3 and 4, and the router moved
+part of it along its guides at x 110 um, where the new cells lie from x
+135 to 150 um, onto net14258. That
+net had been set aside, without shapes, since it lay far from every
+unwired net's pin box and guide. From commit a1dfb89 the guides of the
+regular nets choose the held nets too.
+
+The M2 shorts: net20429's M2 wire runs at 11.682 to 11.700 um over
+``u_error.scrub_count[4]`` (placed MX at y 11.610 um), on the cell's own M2
+obstruction at 0.072 to 0.090 um from its edge, and over
+``u_error.scrub_count[6]`` on another. The scan flop
+``SDFHx1_ASAP7_75t_L`` has M2 pins and four M2 obstructions. The patch put
+the flops where fill stood under base wires, and the routing step, which
+holds base wires as fixed shapes, checked them only for free M2 tracks
+over the new cells. From commit 4810abe the first attempt also releases
+every held net with M2 within the M2 spacing of a new cell's M2 pin or
+obstruction. On r22a's patch database that test names 16 nets, net20429
+among them. The same commit gives the routing step six attempts in place
+of four.
+
+3. Run r22b (commit a1dfb89, 8 threads)
+=======================================
+
+With the first fix only, attempt 3 held 37,758 nets as fixed shapes
+against 35,220 in r22a, and attempt 4 left no short, but 19 checker
+markers. The run was stopped there for the second fix.
+
+4. Run r22c (commit 4810abe, 8 threads)
+=======================================
+
+``make eco-handoff ECO_BASE_BUILD=<r21 build> ECO_THREADS=8`` reused the
+patch and released the 16 nets in the first attempt::
+
+   Route: 16 held nets have M2 within spacing of a new cell's M2 pin or obstruction and are routed with the patched nets
+   Route: 153 patched nets to route
+   Route check: attempt 2, 155 routed nets in 1 boxes, 24 markers name a routed net, 18 held nets named with one
+   Route check: attempt 3, 158 routed nets in 1 boxes, 16 markers name a routed net, 12 held nets named with one
+   Route check: attempt 4, 163 routed nets in 1 boxes, 11 markers name a routed net, 5 held nets named with one
+
+Of the 11 markers after attempt 4, 7 are corner spacing pairs of two
+nets and 4 belong to ``eco_scrub_read_6_output`` alone, which the router's
+own run left clean and which sign-off did not name in r22a. Each attempt
+takes about 16 minutes on 8 threads with its check. The run was in its
+fifth attempt when this record was written.
+
+5. Not run or not seen
+======================
+
+The rest of r22c, its views and its sign-off. The routing step's way of
+clearing corner spacing pairs, one named held net at a time as regular
+routing, lets the router move those nets against other held nets, so
+each attempt leaves new pairs; it converged in r21's timing ECO stage
+(16, 2, 0) but not within four attempts on the scrub patch.

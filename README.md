@@ -98,32 +98,31 @@ The change order (scrub on correction) is a second revision of the same
 block. Its RTL, bench and document changes are patches in `eco/`, which
 `make eco-src` applies to a copy, and the ECO stage turns the base
 revision's final database into the scrub revision's (`make eco-patch` to
-`eco-views`). The stage was run on the clock tree database of run r11,
-the base flow at commit 66cbf3a, and then on its final database, whose
-routing had not ended when it was recorded (record r12_scrub_eco_on_r11).
-Run r14 took it again on the r11 final database that the repair stage of
-commit f7e850e wrote with the router's patches (record
-r14_scrub_eco_on_r11d). The table below gives what is closed and what is
-open.
+`eco-views`). It is not signed off. Run r22 (record r22_scrub_eco_on_r21)
+took the signed-off r21 database through the ECO stage. Its first form,
+r22a at commit d049afc, ran every step and the sign-off command:
 
-| Item | State | Commit, run |
-|---|---|---|
-| Bench (16 runs), coverage, mutants on the patched sources | pass: 16 of 16, 3 of 3, 2 of 2 | 3ede32c, r12 |
-| Four-state simulation, patched RTL and its synthesized netlist | pass: 34 of 34 each | ddf0d5c, r12; a7e742c, r14 |
-| Patch on the r11 clock tree database | 76 cells added (8 flops, 5 hold buffers), 0 moved, against at most 250; 540 changed endpoints, 0 wrong by signature | 792f821, r12 |
-| New flops on existing clock leaves and scan chains | 8 flops on 2 `clk` leaves, all in chain 17, now 472 flops of at most 500 | 792f821, r12 |
-| Scan shift through the patched chains | pass: 65 of 65, 14,459 flops | 19b23d9, r12 |
-| `signoff` `gatesim` on the synthesized and the patched netlist | pass: 24 of 24 (12 bench runs each, `scrub` among them, from 4 start states) | 140e1d1, r12 |
-| `signoff` `structure`, `crossings` on the patched netlist | pass: 7 of 7, 4 of 4 | 140e1d1, r12 |
-| `signoff` `rtl` on the patched netlist | pass, 378 of 48,568 points on random cycles | 792f821, r12 |
-| `signoff` `equiv` on the patched netlist | open, a limit of the command: 234 registers and 184 macro inputs undecided, all behind the SEC-DED parity trees, which the resynthesized netlist groups otherwise; the prover's second effort ends at its time-out (`signoff/pending`) | a7e742c, r14 |
-| Patch of the r11 final database | 76 cells added, 0 moved, 370 fill cells under them removed; 540 changed endpoints, 0 wrong | 37d8f0d, r12; 54ea3a2, r14 on the repaired database |
-| Routing of the patched nets on the r11 final database | 137 nets routed, 67,431 held; first pass 1 minute 5 seconds at 7.3 GB, 3 to 10 markers left from the fourth pass on; not finished when recorded | 37d8f0d, r12 |
-| Routing of the patched nets on the repaired r11 final database | the 3 stuck markers were M2 shorts at `eco_scrub_clear_address_low`, whose 6 M2 tracks held wires covered; those 6 nets are now routed with the patched ones, and 9 markers were left after 5 passes; every run was stopped for memory at or before the stubborn-tile pass, so not finished | e9d9a7a, r14 |
-| Routing of the patched nets on the r13 final database | 0 markers after the second attempt, 33 min 43 s on 4 threads at 7.4 GB, once the patched nets were routed globally with every other net held (the incremental global route had given the 76 new nets no guides) | 8994f10, r16 |
-| Repair, final and views stages, four-state and scan shift on the r13-based ECO database | done; four-state 34 of 34 on the patched RTL and its netlist, scan shift 65 of 65 | 8994f10, r16 |
-| Timing ECO stage on the ECO database | stopped in legalization (DPL-0036) on the r17-based ECO database, since the base fill blocked the new cells; fill is now taken out and put back around them (commit df55113), not run again | r17 |
-| Full `signoff run signoff/emmett_dir_eco.toml` | run in groups on the r16 database and not finished when this was written; slack and electrical fail there as on its r13 base, which has no timing ECO | r16 |
+`SIGNOFF FAIL emmett_dir_eco (not signed off): 25 passed; failed:
+routing, drc, lvs, record; open: equiv`
+
+| Item | State at run r22a |
+|---|---|
+| Patch | 76 cells added (8 flops, 5 hold buffers), 0 moved, 368 fill cells under them removed; 540 changed endpoints, 0 wrong by signature; the timing ECO stage added 4 hold buffers, so 80 cells added or moved against at most 250 |
+| New flops on clock leaves and scan chains | 8 flops on 2 `clk` leaves within 1.4 um, all in chain 17, now 472 flops of at most 500 |
+| `frozen`, `goals` | pass: no change to ports, clock tree, placement, pins or outline |
+| bench (16 runs, `scrub` among them), coverage, mutants, gatesim, rtl | pass: 16 of 16, 3 of 3, 2 of 2, 24 of 24, 7 of 7 |
+| slack, electrical | pass: setup +4.5 ps at SS, hold +0.7 ps at FF, worst slew 314.0 ps |
+| equiv | open, a limit of the command: 234 registers and 184 macro inputs undecided, all behind the SEC-DED parity trees, which the resynthesized netlist groups otherwise; the prover's second effort ends at its time-out (`signoff/pending`, as in run r14) |
+| lvs, routing, drc | fail: a base net's M2 wire over the internal M2 of two new scan flops, a short on M5 where the routing step moved a held net it had made regular onto a net set aside, and 5 corner spacing pairs beside the patched nets |
+| record | fail: `runs/signoff.csv` has no row of the scrub revision yet |
+
+Commits a1dfb89 and 4810abe fix the two shorts at their cause in the
+routing step (record r22, section 2). Run r22c, with both, routed the
+patch with the checker's markers naming a routed net at 24, 16 and 11
+after attempts 2 to 4 and no short; it was still routing when this was
+written. The routing step clears a corner spacing pair by making the
+named held net regular routing in the next attempt, and the router can
+then move that net against other held nets, so the pairs fall slowly.
 
 ## Targets and results
 
