@@ -123,15 +123,36 @@ patch and released the 16 nets in the first attempt::
 
 Of the 11 markers after attempt 4, 7 are corner spacing pairs of two
 nets and 4 belong to ``eco_scrub_read_6_output`` alone, which the router's
-own run left clean and which sign-off did not name in r22a. Each attempt
-takes about 16 minutes on 8 threads with its check. The run was in its
-fifth attempt when this record was written.
+own run left clean and which sign-off did not name in r22a. The last two
+attempts::
+
+   Route check: attempt 5, 162 routed nets in 1 boxes, 6 markers name a routed net, 2 held nets named with one
+   Route check: attempt 6, 161 routed nets in 1 boxes, 14 markers name a routed net, 5 held nets named with one
+   Route check: WARNING 14 markers that name a routed net are left, listed in build/emmett_dir_eco/route/check_6.rpt
+
+After attempt 6, 5 corner spacing pairs of two nets are left (4 on M3
+beside the patch, 1 on M5 at x 61.9 um), with 9 markers of single nets
+(``eco_scrub_read_6_output`` and ``scan_en``). Each attempt took about 16
+minutes on 8 threads with its check, 95 minutes for the six.
+
+The M5 pair shows why the pairs do not clear. net12995 passes the patch
+at x 147.9 um, where the check after attempt 4 named it beside a routed
+net, so it was regular routing in attempt 5. The router changed it in
+that attempt at x 61.9 um, 73 um west of the nearest new cell, where it
+ended at a corner of the held net12988. net12988, named for that, was
+regular in attempt 6, and the router changed it at the same place, where
+it ended at a corner of the held net12982. The router rips up a regular
+net wherever its own run finds a marker on it, and its checker finds
+markers on base routes that its detailed route left clean (record r17,
+section 4); it then routes the net beside special wires, to which it
+keeps no corner spacing. A regular net that the router changes is one of
+the routed nets, so the check names only its partner, which becomes
+regular in turn. The routing step has to hold the nets round the patch
+in a form that the router checks fully and never rips up; that change is
+not made.
 
 5. Not run or not seen
 ======================
 
-The rest of r22c, its views and its sign-off. The routing step's way of
-clearing corner spacing pairs, one named held net at a time as regular
-routing, lets the router move those nets against other held nets, so
-each attempt leaves new pairs; it converged in r21's timing ECO stage
-(16, 2, 0) but not within four attempts on the scrub patch.
+The rest of r22c (repair, timing ECO, final, views) and its sign-off
+were running when this record was written.

@@ -118,11 +118,16 @@ routing, drc, lvs, record; open: equiv`
 
 Commits a1dfb89 and 4810abe fix the two shorts at their cause in the
 routing step (record r22, section 2). Run r22c, with both, routed the
-patch with the checker's markers naming a routed net at 24, 16 and 11
-after attempts 2 to 4 and no short; it was still routing when this was
-written. The routing step clears a corner spacing pair by making the
-named held net regular routing in the next attempt, and the router can
-then move that net against other held nets, so the pairs fall slowly.
+patch in six attempts with no short, but left 5 corner spacing pairs of
+two nets (the checker's markers naming a routed net: 24, 16, 11, 6 and
+14 after attempts 2 to 6). The routing step clears a pair by making the
+named held net regular routing in the next attempt; the router then rips
+that net up wherever its own run finds a marker on it, even far from the
+patch, and routes it beside special wires, to which it keeps no corner
+spacing, so new pairs appear. The routing step must hold the nets round
+the patch in a form that the router checks fully and never rips up; that
+is not done, and the routing of the scrub patch is the open item of the
+scrub revision.
 
 ## Targets and results
 
