@@ -89,6 +89,10 @@ The open items are these:
   correctable and lose its mark, a limit of the SEC-DED code.
 - The scrub revision is not signed off; section "Scrub revision" below
   gives its state.
+- The signed-off base database was routed by the timing ECO stage's
+  routing step of commit 4e4257c. Commits a1dfb89 and 4810abe changed that
+  step for the scrub revision, so `make` at the current commit redoes the
+  base revision's timing ECO stage, and its result has not been signed off.
 - Release 1.0 needs one `make signoff` from a clean checkout that signs off
   both revisions; it has not been run.
 
