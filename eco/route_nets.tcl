@@ -4,12 +4,11 @@
 
 # A plain detailed route of the patched block reroutes the whole die from
 # its routed wires, which took over 30 GB and about 95 minutes a pass on
-# this block (run r08). Every net that keeps its wires is therefore held:
-# as special wires for the global route, which then routes the unwired
-# nets alone, and as FIXED wires for the detailed route, or set aside
-# without shapes when it is far from the unwired nets. Each gets its own
-# wire and guides back afterwards. Nets that an earlier attempt's check
-# named stay regular routing.
+# this block (run r08). Every net that keeps its wires is therefore held
+# as special wires, which the router takes as fixed shapes, or set aside
+# when it is far from the unwired nets, and gets its own wire and guides
+# back afterwards. Nets that an earlier attempt's check named stay
+# regular routing.
 
 set report $eco_build/route
 
@@ -298,29 +297,6 @@ remove_fillers
 puts "Route: [llength $fill] fill cells taken out"
 
 # ----------------------------------------------------------------------------
-# Held nets as fixed wires
-# ----------------------------------------------------------------------------
-
-# The detailed router checks no corner spacing or end-of-line rule against
-# special wires, and on the scrub patch of r21 the check kept finding
-# corner spacing pairs beside held nets (run r22). For the detailed route
-# the held nets with shapes are therefore regular nets again, with their
-# own wires as FIXED wires, which the router keeps as they are and checks
-# every rule against. The global route above saw them as special wires,
-# so that it routed the unwired nets alone. On the ORFS example gcd this
-# left no marker naming a routed net where special wires had left 6.
-source eco/wire_type.tcl
-set fixed [dict create]
-dict for {net wire} $held {
-  if {[dict exists $aside $net]} continue
-  release_net $net
-  $wire attach $net
-  set_wire_type $net FIXED
-  dict set fixed $net [wire_words [$net getWire]]
-}
-puts "Route: [dict size $fixed] held nets are fixed wires for the detailed route"
-
-# ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
 
@@ -396,24 +372,6 @@ puts $file [join $rerouted \n]
 close $file
 puts "Route: the router changed the wires of [llength $rerouted] regular nets"
 
-# Fixed wires are routed wires again, with their guides, and the router
-# must have left each as it was
-set changed {}
-dict for {net words} $fixed {
-  if {[wire_words [$net getWire]] ne $words} {
-    lappend changed [$net getName]
-  }
-  set_wire_type $net ROUTED
-  foreach guide [dict get $guides $net] {
-    lassign $guide layer via_layer box congested
-    odb::dbGuide_create $net $layer $via_layer $box $congested
-  }
-  dict unset held $net
-}
-if {[llength $changed]} {
-  error "the detailed router changed the fixed wires of [llength $changed] nets, for example [lrange $changed 0 4]"
-}
-
 set rewired 0
 dict for {net wire} $held {
   release_net $net
@@ -439,6 +397,6 @@ foreach cell $fill {
   $inst setPlacementStatus $status
 }
 global_connect
-puts "Route: [expr {[dict size $held] + [dict size $fixed]}] held nets have their own wires back,\
+puts "Route: [dict size $held] held nets have their own wires back,\
   [expr {$failed ? "the router stopped with DRT-1231" : "$markers DRC markers"}],\
   [llength $retry_nets] held nets named"
