@@ -151,8 +151,34 @@ regular in turn. The routing step has to hold the nets round the patch
 in a form that the router checks fully and never rips up; that change is
 not made.
 
-5. Not run or not seen
+The repair stage closed a setup miss of 14.7 ps with 14 threshold swaps;
+the timing ECO stage added 4 hold buffers (hold -7.2 ps at FF), routed
+their 8 nets in one attempt with no checker marker, and met every figure::
+
+   Figures: after ECO                0.0        0.0      0      0.0      0.0      0       0.0      0      0
+
+The route stage ended at 07:53, repair at 08:00, timing ECO at 08:13,
+final at 08:20 and views at 08:28 (``make eco-handoff`` from 06:48, 100
+minutes on 8 threads). ``signoff run signoff/emmett_dir_eco.toml --record
+-j 10`` started at 08:30.
+
+5. Run r22d: held nets as fixed wires (commit c15fd9a, reverted)
+================================================================
+
+The router checks corner spacing against the wires of regular nets. A
+form of the routing step kept the held nets as special wires for the
+global route only, and for the detailed route wrote each held net's wire
+again as a regular net's FIXED wire, shape for shape (on the ORFS example
+gcd, 431 of 431 nets had the same wire after FIXED and back). On gcd the
+first attempt then left no checker marker naming a routed net, where
+special wires had left 6. On the scrub patch of r21, on 4 threads, pin
+access took 11 minutes 20 seconds, and the router's first pass with
+36,295 fixed nets passed 18.8 GB, when a watchdog of this run stopped it;
+special wires kept the step near 8 GB. Commit bccb6d8 reverts the change.
+
+6. Not run or not seen
 ======================
 
-The rest of r22c (repair, timing ECO, final, views) and its sign-off
-were running when this record was written.
+The sign-off of r22c was running when this record was written. The
+assertion of r22d that the router left every fixed wire as it was was
+never seen to fail.

@@ -129,9 +129,12 @@ named held net regular routing in the next attempt; the router then rips
 that net up wherever its own run finds a marker on it, even far from the
 patch, and routes it beside special wires, to which it keeps no corner
 spacing, so new pairs appear. The routing step must hold the nets round
-the patch in a form that the router checks fully and never rips up; that
-is not done, and the routing of the scrub patch is the open item of the
-scrub revision.
+the patch in a form that the router checks fully and never rips up.
+Held nets written as FIXED wires of regular nets did that on the ORFS
+example gcd, but on this block the router passed 18.8 GB in its first
+pass with 36,295 of them and was stopped (run r22d, reverted). The
+routing of the scrub patch is the open item of the scrub revision; run
+r22c's sign-off was running when this was written.
 
 ## Targets and results
 
