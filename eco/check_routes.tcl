@@ -8,7 +8,7 @@
 # session reads an attempt's result, in which every net has its own wires
 # again, and runs the router's checker on boxes round the routed nets and
 # the regular nets whose wires the router changed. A held net that a
-# marker names with one of those stays regular routing in the next
+# marker names with one of those keeps its wire as a fixed wire in the next
 # attempt. The result becomes the stage's when no held net is named, or
 # after the last attempt.
 #
@@ -154,7 +154,7 @@ foreach marker [dict keys $found] {
 }
 close $file
 
-# A named held net becomes regular routing in the next attempt, and one
+# A named held net keeps its wire as a fixed wire in the next attempt, and one
 # that already was loses its wire and is routed with the patched nets
 set regular {}
 if {[file exists $report/regular.txt]} {
@@ -180,7 +180,7 @@ if {[dict size $named] && $attempt < $last} {
     }
   }
   file copy -force $report/routed_$attempt.odb $report/attempt_$attempt.odb
-  puts "Route check: attempt $attempt makes [llength $to_regular] held nets regular routing and releases\
+  puts "Route check: attempt $attempt makes [llength $to_regular] held nets fixed wires and releases\
     [llength $to_released] to attempt [expr {$attempt + 1}]"
   exit
 }

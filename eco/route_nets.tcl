@@ -244,12 +244,17 @@ puts "Route: $joined nets set aside lie near the unwired nets' guides and are he
 # corner spacing or end-of-line rules, and in run r20 the routes beside
 # held nets left 10 corner spacing pairs. A held net that
 # eco/check_routes.tcl named beside a routed net in an earlier attempt
-# keeps its own wire as regular routing, so that the router sees every
-# rule to it. With such nets the router's first three passes run in its
+# keeps its own wire as a regular net's FIXED wire, which the router
+# checks every rule against and never rips up. As plain regular routing
+# such nets were ripped up wherever the router's own run found a marker
+# on them, far from the patch too, and then ended beside other held nets
+# (run r22c). With them the router's first three passes run in its
 # incremental mode, which routes only nets without wires. Every net
 # within 1 um of the unwired nets' guides as regular routing (16,172
 # nets, run r21) took 28.6 GB in the first fifth of the first pass, as
-# the whole block did in run r08, and was stopped.
+# the whole block did in run r08, and every held net as a fixed wire
+# (36,295 nets, run r22d) 18.8 GB; both were stopped.
+source eco/wire_type.tcl
 set regular [dict create]
 if {[file exists $report/regular.txt]} {
   set file [open $report/regular.txt]
@@ -261,12 +266,13 @@ if {[file exists $report/regular.txt]} {
     set wire [dict get $held $net]
     release_net $net
     $wire attach $net
+    set_wire_type $net FIXED
     dict set regular $net [wire_words $wire]
     dict unset held $net
     dict unset aside $net
   }
 }
-puts "Route: [dict size $regular] held nets named by an earlier check keep their wires as regular routing"
+puts "Route: [dict size $regular] held nets named by an earlier check keep their wires as fixed wires"
 
 # Held nets keep their guides in the database, but the detailed router
 # must not see them, so they are taken out here and put back afterwards
@@ -365,12 +371,17 @@ set rerouted {}
 dict for {net words} $regular {
   if {[$net getWire] eq "NULL" || [wire_words [$net getWire]] ne $words} {
     lappend rerouted [$net getName]
+  } else {
+    set_wire_type $net ROUTED
   }
+}
+if {[llength $rerouted]} {
+  error "the detailed router changed the fixed wires of [llength $rerouted] nets, for example [lrange $rerouted 0 4]"
 }
 set file [open $report/rerouted_$attempt.txt w]
 puts $file [join $rerouted \n]
 close $file
-puts "Route: the router changed the wires of [llength $rerouted] regular nets"
+puts "Route: the router changed the wires of [llength $rerouted] fixed nets"
 
 set rewired 0
 dict for {net wire} $held {

@@ -65,7 +65,7 @@ define eco_route
 	done
 endef
 
-ECO_ROUTE_SCRIPTS := eco/route.tcl eco/route_nets.tcl eco/extent.tcl eco/check_routes.tcl
+ECO_ROUTE_SCRIPTS := eco/route.tcl eco/route_nets.tcl eco/extent.tcl eco/wire_type.tcl eco/check_routes.tcl
 
 # Hold and slew misses left after the repair get cells of their own. The
 # patched nets are routed with every other net held (eco_route above),
