@@ -176,9 +176,20 @@ access took 11 minutes 20 seconds, and the router's first pass with
 36,295 fixed nets passed 18.8 GB, when a watchdog of this run stopped it;
 special wires kept the step near 8 GB. Commit bccb6d8 reverts the change.
 
-6. Not run or not seen
+6. Run r22e: named held nets as fixed wires (commit 639b6e6)
+=============================================================
+
+Only the held nets that the check names keep their wires in the next
+attempt, as FIXED wires of regular nets in place of regular routing. The
+router then checks every rule against them and cannot rip them up, so it
+has to move the routed net. On gcd the markers naming a routed net went
+6, 1 and 0 in three attempts, against 6, 3, 1 and 0 with regular
+routing. r22e runs ``make eco-route`` from r22c's patch on 4 threads; it
+started at 08:37.
+
+7. Not run or not seen
 ======================
 
-The sign-off of r22c was running when this record was written. The
-assertion of r22d that the router left every fixed wire as it was was
-never seen to fail.
+The sign-off of r22c and the routing of r22e were running when this
+record was written. The assertion of r22d and r22e that the router left
+every fixed wire as it was has never been seen to fail.

@@ -132,9 +132,13 @@ spacing, so new pairs appear. The routing step must hold the nets round
 the patch in a form that the router checks fully and never rips up.
 Held nets written as FIXED wires of regular nets did that on the ORFS
 example gcd, but on this block the router passed 18.8 GB in its first
-pass with 36,295 of them and was stopped (run r22d, reverted). The
-routing of the scrub patch is the open item of the scrub revision; run
-r22c's sign-off was running when this was written.
+pass with 36,295 of them and was stopped (run r22d, reverted). Since
+commit 639b6e6 only the held nets that the check names keep their wires
+as FIXED wires in the next attempt (gcd: 6, 1 and 0 markers naming a
+routed net, against 6, 3, 1 and 0 as regular routing); run r22e tries it
+on the scrub patch and was routing when this was written. The routing of
+the scrub patch is the open item of the scrub revision; run r22c's
+sign-off was running when this was written.
 
 ## Targets and results
 
