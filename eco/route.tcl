@@ -80,8 +80,9 @@ foreach net $touched {
 # base net's M2 wire crossed the internal M2 of two new scan flops. Held
 # nets in either case lose their wires in the first attempt and are
 # routed with the patched nets.
-proc m2_tracks {net boxes} {
-  set found {}
+# The boxes of a wire's M2 segments and of its vias with a layer on M2
+proc wire_m2_boxes {net} {
+  set boxes {}
   set paths [odb::dbWirePathItr]
   set path  [odb::dbWirePath]
   set entry [odb::dbWirePathShape]
@@ -94,18 +95,34 @@ proc m2_tracks {net boxes} {
         if {$via eq "NULL"} {
           set via [$shape getVia]
         }
-        if {[[$via getBottomLayer] getName] ni {M1 M2}} continue
+        if {"M2" ni [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]} continue
       } elseif {[[$shape getTechLayer] getName] ne "M2"} {
         continue
       }
-      set index 0
-      foreach box $boxes {
-        lassign $box x0 y0 x1 y1
-        if {[$shape xMin] < $x1 && [$shape xMax] > $x0 && [$shape yMin] < $y1 && [$shape yMax] > $y0} {
-          lappend found $index [expr {([$shape yMin] + [$shape yMax]) / 2}]
-        }
-        incr index
+      lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  return $boxes
+}
+
+# Whether box a meets box b, edges apart
+proc boxes_meet {a b} {
+  lassign $a x0 y0 x1 y1
+  lassign $b u0 v0 u1 v1
+  expr {$x0 < $u1 && $x1 > $u0 && $y0 < $v1 && $y1 > $v0}
+}
+
+# The index of each new cell's box that an M2 shape of the net meets, with
+# the shape's middle height
+proc m2_tracks {net boxes} {
+  set found {}
+  foreach shape [wire_m2_boxes $net] {
+    set index 0
+    foreach box $boxes {
+      if {[boxes_meet $shape $box]} {
+        lappend found $index [expr {([lindex $shape 1] + [lindex $shape 3]) / 2}]
       }
+      incr index
     }
   }
   return $found
@@ -162,27 +179,10 @@ proc cell_m2_boxes {inst grow} {
 # Whether a wire has an M2 segment, or a via with a layer on M2, that
 # meets one of the boxes
 proc m2_meets {net boxes} {
-  set paths [odb::dbWirePathItr]
-  set path  [odb::dbWirePath]
-  set entry [odb::dbWirePathShape]
-  $paths begin [$net getWire]
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $entry]} {
-      set shape [$entry cget -shape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        if {"M2" ni [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]} continue
-      } elseif {[[$shape getTechLayer] getName] ne "M2"} {
-        continue
-      }
-      foreach box $boxes {
-        lassign $box x0 y0 x1 y1
-        if {[$shape xMin] < $x1 && [$shape xMax] > $x0 && [$shape yMin] < $y1 && [$shape yMax] > $y0} {
-          return 1
-        }
+  foreach shape [wire_m2_boxes $net] {
+    foreach box $boxes {
+      if {[boxes_meet $shape $box]} {
+        return 1
       }
     }
   }
