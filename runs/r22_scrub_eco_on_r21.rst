@@ -184,8 +184,14 @@ attempt, as FIXED wires of regular nets in place of regular routing. The
 router then checks every rule against them and cannot rip them up, so it
 has to move the routed net. On gcd the markers naming a routed net went
 6, 1 and 0 in three attempts, against 6, 3, 1 and 0 with regular
-routing. r22e runs ``make eco-route`` from r22c's patch on 4 threads; it
-started at 08:37.
+routing. r22e ran ``make eco-route`` from r22c's patch on 4 threads from
+08:37. Attempts 1 and 2 were those of r22c (no held net named yet; the
+router's peak 8.4 GB in attempt 2). The check session of attempt 2 was
+stopped at 09:13 by this run's own watchdog, set at 20 GB, which the
+router's checker passed on the one merged box round the routed nets; the
+check sessions of r22c had not been watched. The check of attempt 2 and
+attempts 3 to 6 were started again by hand at 09:18 with the recipe's
+settings and a watchdog at 30 GB.
 
 7. Not run or not seen
 ======================
