@@ -193,9 +193,30 @@ check sessions of r22c had not been watched. The check of attempt 2 and
 attempts 3 to 6 were started again by hand at 09:18 with the recipe's
 settings and a watchdog at 30 GB.
 
-7. Not run or not seen
+Continued by hand, the check named 24, 15, 10, 8 and 5 markers naming a
+routed net after attempts 2 to 6, against 24, 16, 11, 6 and 14 in r22c.
+After attempt 6 one corner spacing pair of two nets is left
+(``_17887_`` and ``clknet_leaf_169_clk_regs`` on M3) with 4 markers of
+``eco_scrub_read_6_output`` alone. r22e was not taken further.
+
+7. Sign-off of r22c
+===================
+
+``signoff run signoff/emmett_dir_eco.toml --record -j 10`` (08:30 to
+about 10:00)::
+
+   SIGNOFF FAIL emmett_dir_eco (not signed off): 26 passed; failed: routing, drc; open: equiv; not applicable: antenna, rebuilt, levels, faults, record
+
+LVS passes: both shorts of r22a are gone. Routing fails on 5 corner
+spacing pairs (4 on M3 beside the patch, 1 on M5 at x 61.9 um) and DRC on
+3 M3.S.6 markers at three of them, the pairs that the routing step's
+check had left. equiv stays open under its ``tool:`` row. Setup +2.4 ps
+at SS and hold +0.7 ps at FF; 80 cells added or moved. The command wrote
+the scrub revision's rows of ``runs/signoff.csv``.
+
+8. Not run or not seen
 ======================
 
-The sign-off of r22c and the routing of r22e were running when this
-record was written. The assertion of r22d and r22e that the router left
-every fixed wire as it was has never been seen to fail.
+The assertion of r22d and r22e that the router left every fixed wire as
+it was has never been seen to fail. r22e's database was not taken
+through the later stages or sign-off.

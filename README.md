@@ -135,10 +135,13 @@ example gcd, but on this block the router passed 18.8 GB in its first
 pass with 36,295 of them and was stopped (run r22d, reverted). Since
 commit 639b6e6 only the held nets that the check names keep their wires
 as FIXED wires in the next attempt (gcd: 6, 1 and 0 markers naming a
-routed net, against 6, 3, 1 and 0 as regular routing); run r22e tries it
-on the scrub patch and was routing when this was written. The routing of
-the scrub patch is the open item of the scrub revision; run r22c's
-sign-off was running when this was written.
+routed net, against 6, 3, 1 and 0 as regular routing); on the scrub
+patch (run r22e) it left 24, 15, 10, 8 and 5, with one corner spacing
+pair of two nets after six attempts. Run r22c's sign-off: `SIGNOFF FAIL
+emmett_dir_eco (not signed off): 26 passed; failed: routing, drc; open:
+equiv`, with LVS passing and its 5 corner spacing pairs failing routing
+and DRC. The routing of the scrub patch is the open item of the scrub
+revision.
 
 ## Targets and results
 
