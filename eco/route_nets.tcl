@@ -7,8 +7,9 @@
 # this block (run r08). Every net that keeps its wires is therefore held
 # as special wires, which the router takes as fixed shapes, or set aside
 # when it is far from the unwired nets, and gets its own wire and guides
-# back afterwards. Nets that an earlier attempt's check named stay
-# regular routing.
+# back afterwards. Held nets beside the unwired nets' guides, and those
+# that an earlier attempt's check named, keep their wires as FIXED wires
+# of regular nets instead.
 
 set report $eco_build/route
 
@@ -140,12 +141,12 @@ proc is_near {extent near} {
 # shorted a net set aside this way on M6, so after the global route the
 # unwired nets' guides choose again, and a net set aside near them gets
 # its shapes before the detailed route.
-# Held nets that an earlier check named stay regular routing (below), and
-# the router may move their wires anywhere along their guides. In the
-# scrub revision's run on r21 one such net, 50 um long, was moved beside
-# a net set aside far from every unwired net and shorted it on M5, so the
-# guides of these nets choose the held nets too, as the unwired nets'
-# pin boxes and guides do.
+# Held nets that an earlier check named were regular routing in run
+# r22a, and the router could move their wires anywhere along their
+# guides: one, 50 um long, was moved beside a net set aside far from every
+# unwired net and shorted it on M5. They are fixed wires now (below), and
+# their guides still choose the held nets, as the unwired nets' pin boxes
+# and guides do.
 set regular_nets {}
 if {[file exists $report/regular.txt]} {
   set file [open $report/regular.txt]
@@ -240,22 +241,82 @@ dict for {net extent} $aside {
 puts "Route: $joined nets set aside lie near the unwired nets' guides and are held as fixed shapes,\
   [dict size $aside] stay aside"
 
-# The detailed router checks spacing against special wires, but not
-# corner spacing or end-of-line rules, and in run r20 the routes beside
-# held nets left 10 corner spacing pairs. A held net that
-# eco/check_routes.tcl named beside a routed net in an earlier attempt
-# keeps its own wire as a regular net's FIXED wire, which the router
-# checks every rule against and never rips up. As plain regular routing
-# such nets were ripped up wherever the router's own run found a marker
-# on them, far from the patch too, and then ended beside other held nets
-# (run r22c). With them the router's first three passes run in its
-# incremental mode, which routes only nets without wires. Every net
-# within 1 um of the unwired nets' guides as regular routing (16,172
-# nets, run r21) took 28.6 GB in the first fifth of the first pass, as
-# the whole block did in run r08, and every held net as a fixed wire
-# (36,295 nets, run r22d) 18.8 GB; both were stopped.
+# Held nets beside the unwired nets' guides. The detailed router keeps
+# every rule to the wires of regular nets, but no corner spacing or
+# end-of-line rule to special wires, so an unwired net routed beside a
+# held net's special wire could end at its corner (run r20: 10 pairs;
+# run r22c: 5 pairs left after six attempts, since each attempt routes the
+# unwired nets afresh, beside other held nets). The router keeps a net to
+# its guides, and a held net whose wire meets an unwired net's guide grown
+# by two GCells on each side keeps its wire as a FIXED wire of a regular
+# net, which the router checks every rule against and never rips up. With
+# the guides of run r22e's fifth attempt that selects about 4,900 of the
+# 40,000 held nets (4,100 with no growth, 5,500 with four GCells); all of
+# them as fixed wires took the router past 18.8 GB (run r22d). A held net
+# without guides stays special wires, since the router passes over a
+# regular net without guides.
 source eco/wire_type.tcl
+set grid  [$block getGCellGrid]
+set steps [$grid getGridX]
+set gcell [expr {[lindex $steps 1] - [lindex $steps 0]}]
+set grow  2
+set beside [dict create]
+foreach net $unwired {
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    for {set x [expr {[$box xMin] / $gcell - $grow}]} {$x <= [$box xMax] / $gcell + $grow} {incr x} {
+      for {set y [expr {[$box yMin] / $gcell - $grow}]} {$y <= [$box yMax] / $gcell + $grow} {incr y} {
+        dict set beside $x,$y 1
+      }
+    }
+  }
+}
+
+# Whether one of a held net's special boxes meets a marked GCell
+proc meets_beside {net} {
+  global gcell beside
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      for {set x [expr {[$box xMin] / $gcell}]} {$x <= [$box xMax] / $gcell} {incr x} {
+        for {set y [expr {[$box yMin] / $gcell}]} {$y <= [$box yMax] / $gcell} {incr y} {
+          if {[dict exists $beside $x,$y]} {
+            return 1
+          }
+        }
+      }
+    }
+  }
+  return 0
+}
+
 set regular [dict create]
+set unguided 0
+dict for {net wire} $held {
+  if {[dict exists $aside $net] || ![meets_beside $net]} continue
+  if {![llength [$net getGuides]]} {
+    incr unguided
+    continue
+  }
+  release_net $net
+  $wire attach $net
+  set_wire_type $net FIXED
+  dict set regular $net [wire_words $wire]
+  dict unset held $net
+}
+puts "Route: [dict size $regular] held nets meet an unwired net's guide grown by $grow GCells and keep their wires\
+  as fixed wires, $unguided such nets without guides stay special wires"
+
+# A held net that eco/check_routes.tcl named beside a routed net in an
+# earlier attempt keeps its wire as a FIXED wire too, wherever it lies.
+# As plain regular routing such nets were ripped up wherever the router's
+# own run found a marker on them, far from the patch too, and then ended
+# beside other held nets (run r22c). With fixed wires the router's first
+# three passes run in its incremental mode, which routes only nets without
+# wires. Every net within 1 um of the unwired nets' guides as regular
+# routing (16,172 nets, run r21) took 28.6 GB in the first fifth of the
+# first pass, as the whole block did in run r08, and every held net as a
+# fixed wire (36,295 nets, run r22d) 18.8 GB; both were stopped.
+set by_check 0
 if {[file exists $report/regular.txt]} {
   set file [open $report/regular.txt]
   set names [split [string trim [read $file]] \n]
@@ -270,9 +331,10 @@ if {[file exists $report/regular.txt]} {
     dict set regular $net [wire_words $wire]
     dict unset held $net
     dict unset aside $net
+    incr by_check
   }
 }
-puts "Route: [dict size $regular] held nets named by an earlier check keep their wires as fixed wires"
+puts "Route: $by_check held nets named by an earlier check keep their wires as fixed wires"
 
 # Held nets keep their guides in the database, but the detailed router
 # must not see them, so they are taken out here and put back afterwards
