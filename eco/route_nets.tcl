@@ -411,9 +411,14 @@ if {$failed} {
   }
 }
 
+# A fixed wire cannot move either, and a marker between it and an unwired
+# net stayed through all nine passes of an attempt (run r24, attempt 1: 4
+# markers of net16536 and eco_scrub_read_select_n_hold_0_output on M2), so
+# a fixed-wire net that a marker names is routed with the patched nets in
+# the next attempt too.
 set retry_nets {}
 foreach net [lsort -unique $named] {
-  if {[dict exists $held $net]} {
+  if {[dict exists $held $net] || [dict exists $regular $net]} {
     lappend retry_nets [$net getName]
   } elseif {$failed} {
     error "a pin of unwired net [$net getName] has no access point"
