@@ -9,8 +9,10 @@
 # again, and runs the router's checker on boxes round the routed nets and
 # the regular nets whose wires the router changed. A held net that a
 # marker names with one of those keeps its wire as a fixed wire in the next
-# attempt. The result becomes the stage's when no held net is named, or
-# after the last attempt.
+# attempt, and the box of each such marker between two nets is kept out of
+# the next attempt's routes (eco/route_nets.tcl). The result becomes the
+# stage's when no held net is named and no marker lies between two nets,
+# or after the last attempt.
 #
 # The checker works in fixed tiles of 7 by 7 GCells, so a box selects the
 # tiles that it meets, and markers of the base routes in those tiles come
@@ -106,6 +108,7 @@ while {$merged} {
 
 set found [dict create]
 set named [dict create]
+set keepouts [dict create]
 set index   0
 foreach box $boxes {
   set output $report/check_${attempt}_$index.rpt
@@ -134,6 +137,15 @@ foreach box $boxes {
       continue
     }
     dict set found [list $type $sources $where] 1
+    # A marker between two nets gives a keep-out for the next attempt
+    # (eco/route_nets.tcl)
+    if {[llength [lsort -unique $names]] > 1} {
+      if {![regexp {^\(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)$} [string trim $where] \
+            -> x0 y0 x1 y1 layer]} {
+        error "$output: marker box '$where' not read"
+      }
+      dict set keepouts [list $layer {*}[lmap value [list $x0 $y0 $x1 $y1] {ord::microns_to_dbu $value}]] 1
+    }
     # Power and ground nets are never named on
     foreach name $names {
       set net [$block findNet $name]
@@ -165,14 +177,15 @@ if {[file exists $report/regular.txt]} {
 set to_regular  [lmap name [dict keys $named] {expr {$name ni $regular ? $name : [continue]}}]
 set to_released [lmap name [dict keys $named] {expr {$name in $regular ? $name : [continue]}}]
 puts "Route check: attempt $attempt, [dict size $routed] routed nets in [llength $boxes] boxes,\
-  [dict size $found] markers name a routed net, [dict size $named] held nets named with one"
+  [dict size $found] markers name a routed net, [dict size $named] held nets named with one,\
+  [dict size $keepouts] markers between two nets"
 
 # ----------------------------------------------------------------------------
 # Result
 # ----------------------------------------------------------------------------
 
-if {[dict size $named] && $attempt < $last} {
-  foreach {list names} [list regular.txt $to_regular released.txt $to_released] {
+if {([dict size $named] || [dict size $keepouts]) && $attempt < $last} {
+  foreach {list names} [list regular.txt $to_regular released.txt $to_released keepout.txt [dict keys $keepouts]] {
     if {[llength $names]} {
       set file [open $report/$list a]
       puts $file [join $names \n]
@@ -180,8 +193,8 @@ if {[dict size $named] && $attempt < $last} {
     }
   }
   file copy -force $report/routed_$attempt.odb $report/attempt_$attempt.odb
-  puts "Route check: attempt $attempt makes [llength $to_regular] held nets fixed wires and releases\
-    [llength $to_released] to attempt [expr {$attempt + 1}]"
+  puts "Route check: attempt $attempt makes [llength $to_regular] held nets fixed wires, releases\
+    [llength $to_released] and keeps [dict size $keepouts] marker boxes out in attempt [expr {$attempt + 1}]"
   exit
 }
 

@@ -91,7 +91,7 @@ $(ECO_BUILD)/route/inputs.sha256: $(ECO_BUILD)/patch/patch.odb FORCE
 # Attempts of eco/route.tcl and eco/check_routes.tcl (eco_route in
 # flow/backend.mk)
 $(ECO_BUILD)/route/route.odb: $(ECO_BUILD)/route/inputs.sha256
-	rm -f $@ $(@D)/attempt_*.odb $(@D)/routed_*.odb $(@D)/check_*.rpt $(@D)/rerouted_*.txt $(@D)/regular.txt $(@D)/released.txt
+	rm -f $@ $(@D)/attempt_*.odb $(@D)/routed_*.odb $(@D)/check_*.rpt $(@D)/rerouted_*.txt $(@D)/regular.txt $(@D)/released.txt $(@D)/keepout.txt
 	$(call eco_route,$(ECO_OPENROAD),$(@D))
 	test -f $@
 

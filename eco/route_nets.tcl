@@ -374,6 +374,36 @@ foreach iterm [$block getITerms] {
   $iterm clearPrefAccessPoints
 }
 
+# Keep-outs. The router's own checks miss some corner spacing pairs that
+# its checker finds afterwards, between a routed net and a fixed wire as
+# much as between two routed nets (run r24, attempt 2: _01294_ beside the
+# fixed wire of axi_wdata[0], and clknet_leaf_169_clk_regs beside the
+# routed _42341_, both on M3 at via ends, with 0 markers of the router's
+# own). The routed nets of each attempt are routed afresh on the same
+# guides and come out the same, so such a pair stays. eco/check_routes.tcl
+# lists the box of each marker between two nets that names a routed net,
+# and here each box, grown by its layer's minimum spacing, is a routing
+# obstruction on its layer during the detailed route, which the routed
+# nets must keep their spacing to. The obstructions are removed again
+# before anything is written.
+set keepouts {}
+if {[file exists $report/keepout.txt]} {
+  set file [open $report/keepout.txt]
+  foreach line [split [string trim [read $file]] \n] {
+    if {$line eq ""} continue
+    lassign $line name x0 y0 x1 y1
+    set layer [[ord::get_db_tech] findLayer $name]
+    if {$layer eq "NULL" || ![string is integer -strict $y1]} {
+      error "keepout.txt: line '$line' is not a layer and four numbers"
+    }
+    set grow [$layer getSpacing]
+    lappend keepouts [odb::dbObstruction_create $block $layer [expr {$x0 - $grow}] [expr {$y0 - $grow}] \
+      [expr {$x1 + $grow}] [expr {$y1 + $grow}]]
+  }
+  close $file
+}
+puts "Route: [llength $keepouts] keep-outs at markers of earlier checks"
+
 # DRT-1231 (a pin without access point) can stop the router on a held
 # net, and a held net's fixed shapes can leave markers that the router
 # cannot clear. Such held nets are named in retry_nets. A pin of an
@@ -382,6 +412,10 @@ utl::teeStringBegin
 set failed [catch {detailed_route -output_drc $report/drc.rpt -output_maze $report/maze.log -verbose 1 {*}$pass_limit} \
   message]
 set log [utl::teeStringEnd]
+
+foreach obstruction $keepouts {
+  odb::dbObstruction_destroy $obstruction
+}
 
 set named {}
 if {$failed} {
