@@ -90,9 +90,15 @@ The open items are these:
 - The scrub revision is not signed off; section "Scrub revision" below
   gives its state.
 - The signed-off base database was routed by the timing ECO stage's
-  routing step of commit 4e4257c. Commits a1dfb89 and 4810abe changed that
-  step for the scrub revision, so `make` at the current commit redoes the
-  base revision's timing ECO stage, and its result has not been signed off.
+  routing step of commit 4e4257c. Later commits changed that step for the
+  scrub revision (a1dfb89, 4810abe, 639b6e6, dc6526a, 5e151ef, 9c0c5c1),
+  so `make` at the current commit redoes the base revision's timing ECO
+  stage, and its result has not been signed off. Since dc6526a each
+  routing attempt of that step takes 34 to 41 minutes on 8 threads (run
+  r24), however few nets it routes.
+- The routing step's check that the router left every fixed wire as it
+  was has not been seen to fail (it held for 4,608 fixed-wire nets in
+  each attempt of r24).
 - Release 1.0 needs one `make signoff` from a clean checkout that signs off
   both revisions; it has not been run.
 
@@ -116,32 +122,39 @@ routing, drc, lvs, record; open: equiv`
 | `frozen`, `goals` | pass: no change to ports, clock tree, placement, pins or outline |
 | bench (16 runs, `scrub` among them), coverage, mutants, gatesim, rtl | pass: 16 of 16, 3 of 3, 2 of 2, 24 of 24, 7 of 7 |
 | slack, electrical | pass: setup +4.5 ps at SS, hold +0.7 ps at FF, worst slew 314.0 ps |
-| equiv | open, a limit of the command: 234 registers and 184 macro inputs undecided, all behind the SEC-DED parity trees, which the resynthesized netlist groups otherwise; the prover's second effort ends at its time-out (`signoff/pending`, as in run r14) |
+| equiv | open, a limit of the command: 234 registers and 184 macro inputs undecided, all behind the SEC-DED parity trees, which the resynthesized netlist groups otherwise; the prover's second effort ends at its time-out (`signoff/pending`, as in run r14; the same items on run r22c's database, retried alone in run r24) |
 | lvs, routing, drc | fail: a base net's M2 wire over the internal M2 of two new scan flops, a short on M5 where the routing step moved a held net it had made regular onto a net set aside, and 5 corner spacing pairs beside the patched nets |
 | record | fail: `runs/signoff.csv` has no row of the scrub revision yet |
 
 Commits a1dfb89 and 4810abe fix the two shorts at their cause in the
-routing step (record r22, section 2). Run r22c, with both, routed the
-patch in six attempts with no short, but left 5 corner spacing pairs of
-two nets (the checker's markers naming a routed net: 24, 16, 11, 6 and
-14 after attempts 2 to 6). The routing step clears a pair by making the
-named held net regular routing in the next attempt; the router then rips
-that net up wherever its own run finds a marker on it, even far from the
-patch, and routes it beside special wires, to which it keeps no corner
-spacing, so new pairs appear. The routing step must hold the nets round
-the patch in a form that the router checks fully and never rips up.
-Held nets written as FIXED wires of regular nets did that on the ORFS
-example gcd, but on this block the router passed 18.8 GB in its first
-pass with 36,295 of them and was stopped (run r22d, reverted). Since
-commit 639b6e6 only the held nets that the check names keep their wires
-as FIXED wires in the next attempt (gcd: 6, 1 and 0 markers naming a
-routed net, against 6, 3, 1 and 0 as regular routing); on the scrub
-patch (run r22e) it left 24, 15, 10, 8 and 5, with one corner spacing
-pair of two nets after six attempts. Run r22c's sign-off: `SIGNOFF FAIL
-emmett_dir_eco (not signed off): 26 passed; failed: routing, drc; open:
-equiv`, with LVS passing and its 5 corner spacing pairs failing routing
-and DRC. The routing of the scrub patch is the open item of the scrub
-revision.
+routing step (record r22, section 2). Run r22c, with both, passed LVS but
+left 5 corner spacing pairs of two nets beside held nets' special wires,
+which failed `routing` and `drc`: `SIGNOFF FAIL emmett_dir_eco (not
+signed off): 26 passed; failed: routing, drc; open: equiv`.
+
+Run r24 (record r24_scrub_route_fixed_wires) routed the same patch with
+three changes to the routing step. Held nets whose wires meet an unwired
+net's guide grown by two GCells keep their wires as FIXED wires of
+regular nets, which the router checks every rule against (4,556 of about
+40,000 held nets; commit dc6526a); a fixed-wire net that a router marker
+names is routed with the patched nets in the next attempt (5e151ef); and
+the box of each checker marker between two nets that names a routed net
+is a routing obstruction in the next attempt (9c0c5c1), because the
+router's own checks missed two M3 corner spacing pairs at via ends, one
+beside a fixed wire and one between two routed nets. Attempt 3 left no
+checker marker between two nets (14 markers of single nets, of the kind
+that sign-off did not name in r22a and r22c). Attempts 2 and later of
+r24 were started by hand from attempt 1's database at the later commits,
+so r24 is not one `make` run. Each attempt's detailed route took 34 to
+41 minutes at 26.5 GB on 8 threads, against about 16 minutes and 9.8 GB
+with special wires only; the fixed wires cost that time in every attempt,
+also in the timing ECO stage's routing of 6 nets.
+
+The repair stage met a setup miss of 17.6 ps with 32 threshold swaps,
+and the timing ECO stage added 3 hold cells for a 7.7 ps hold miss at FF
+and met every figure of the stage. `signoff run
+signoff/emmett_dir_eco.toml --record` on r24's final database was started
+at the commit of this text; its verdict is not yet in.
 
 ## Targets and results
 
