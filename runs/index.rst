@@ -34,7 +34,10 @@ the repair stage at commit c39c104, the timing ECO and final stages at
 4e4257c and the sign-off command at d049afc, whose flow files are those
 of 4e4257c; its figures are the command's. Run r22a is the scrub
 revision's ECO stage on the r21 final database, with the figures of its
-sign-off command, whose DRC count is 8 routing and 2 deck markers.
+sign-off command, whose DRC count is 8 routing and 2 deck markers. Run
+r24 is the scrub revision's ECO stage on the r21 final database again,
+with the figures of its timing ECO stage after its routing check (0
+checker markers between two nets); its sign-off command was cut off.
 
 =====  =========  ==============  ========  ========  =========  ==========  ======  ==========  =========================
 Run    Commit     Stage           WNS ps    TNS ps    Hold ps    Overflow    DRC     Area um2    Record
@@ -60,4 +63,5 @@ r19    30183e8    global route    +10.0     0         +15.0      0           n/a
 r20    8361622    timing ECO      0.0       0         0.0        0           0       n/a         r20_clean_flow_to_timing_eco.rst
 r21    d049afc    sign-off        +4.5      0         +1.1       0           0       37,108      r21_eco_route_check.rst
 r22a   d049afc    ECO sign-off    +4.5      0         +0.7       n/a         10      n/a         r22_scrub_eco_on_r21.rst
+r24    9c0c5c1    ECO timing      0.0       0         0.0        n/a         0       n/a         r24_scrub_route_fixed_wires.rst
 =====  =========  ==============  ========  ========  =========  ==========  ======  ==========  =========================

@@ -122,3 +122,23 @@ The final and views stages ended at 18:36 (``make eco-handoff`` from
 17:34, 62 minutes). ``make eco-signoff-command SIGNOFF_ARGS="--record -j
 11"`` started at 18:37, with ``make eco-scan-shift`` and ``make
 eco-fourstate`` beside it.
+
+``make eco-scan-shift`` passed (32 chains of 64 to 472 flops, 14,459
+flops, 65 checks passed, 0 failed) and ``make eco-fourstate`` passed (34
+of 34 on the RTL and 34 of 34 on the netlist).
+
+5. Sign-off cut off
+===================
+
+The sign-off command did not finish. Its log, read while it ran, had
+reached these items, each with a pass: lock, design, size, structure,
+bench (16 of 16), crossings, gatesim (24 of 24), mutants (2 of 2), frozen
+(7 of 7), coverage (3 of 3), placement, lvs (7 of 7), grid, rtl (7 of 7),
+power, parasitics, electrical (13 of 13), slack (42 of 42), corners,
+macros and drc (3 of 3); equiv was open, with the same undecided items
+as in r22a, and rebuilt and antenna were not applicable. The machine was
+shut down at about 19:28, before the routing, ir, clocks, sdc and goals
+items and the verdict, and the build folder, the report and the log were
+lost with it. Run r24 therefore has no verdict and no row in
+``runs/signoff.csv``, and none of the figures above can be read again.
+The scrub revision is not signed off.

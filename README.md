@@ -153,8 +153,13 @@ also in the timing ECO stage's routing of 6 nets.
 The repair stage met a setup miss of 17.6 ps with 32 threshold swaps,
 and the timing ECO stage added 3 hold cells for a 7.7 ps hold miss at FF
 and met every figure of the stage. `signoff run
-signoff/emmett_dir_eco.toml --record` on r24's final database was started
-at the commit of this text; its verdict is not yet in.
+signoff/emmett_dir_eco.toml --record` on r24's final database passed
+every item that it reached, drc and lvs among them, with equiv open, but
+the machine was shut down before the routing, ir, clocks, sdc and goals
+items and the verdict, and the database and report were lost with it
+(record r24, section 5). The scrub revision therefore has no verdict on
+the routing step of commit 9c0c5c1; the scan shift and four-state
+simulations of r24's netlist passed.
 
 ## Targets and results
 
