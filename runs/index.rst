@@ -38,6 +38,9 @@ sign-off command, whose DRC count is 8 routing and 2 deck markers. Run
 r24 is the scrub revision's ECO stage on the r21 final database again,
 with the figures of its timing ECO stage after its routing check (0
 checker markers between two nets); its sign-off command was cut off.
+Run r25 is commit a55afb0 with cell padding that was not committed; its
+DRC count is the detailed router's after its first pass, where the run
+was stopped.
 
 =====  =========  ==============  ========  ========  =========  ==========  ======  ==========  =========================
 Run    Commit     Stage           WNS ps    TNS ps    Hold ps    Overflow    DRC     Area um2    Record
@@ -64,4 +67,5 @@ r20    8361622    timing ECO      0.0       0         0.0        0           0  
 r21    d049afc    sign-off        +4.5      0         +1.1       0           0       37,108      r21_eco_route_check.rst
 r22a   d049afc    ECO sign-off    +4.5      0         +0.7       n/a         10      n/a         r22_scrub_eco_on_r21.rst
 r24    9c0c5c1    ECO timing      0.0       0         0.0        n/a         0       n/a         r24_scrub_route_fixed_wires.rst
+r25    a55afb0    detailed route  n/a       n/a       n/a        0           24,434  n/a         r25_cell_padding.rst
 =====  =========  ==============  ========  ========  =========  ==========  ======  ==========  =========================
