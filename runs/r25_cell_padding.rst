@@ -46,7 +46,10 @@ half of r21's time, with or without the change:
      - 20.6 min
 
 Run times of runs on different machines therefore compare only through
-such a ratio.
+such a ratio. Run r26, the release run at commit e2d7de9 on the same
+machine without padding, gives the direct comparison: its first detailed
+route pass took 19.1 minutes and left 23,749 markers, marker for marker
+as r20 and r21.
 
 2. Clock tree
 =============
@@ -86,11 +89,11 @@ overflow, 1,374,890 um of wire. The detailed router's first pass::
    eolKeepOut           0   3969      0    270      0    843      0    529      0    462      0     72
    [INFO DRT-0267] cpu time = 03:47:27, elapsed time = 00:20:37, memory = 29694.45 (MB), peak = 32753.04 (MB)
 
-.. list-table:: First detailed route pass, runs r20, r21 and r25
+.. list-table:: First detailed route pass, runs r20, r21, r26 and r25
    :header-rows: 1
 
    * - Figure
-     - r20 and r21 (abutting cells)
+     - r20, r21 and r26 (abutting cells)
      - r25 (one site each side)
    * - Markers after the pass
      - 23,749
@@ -101,15 +104,18 @@ overflow, 1,374,890 um of wire. The detailed router's first pass::
    * - M2 recheck
      - 3,069 (r20)
      - 3,044
-   * - Time, scaled by the stage ratio of section 1
-     - 43.4 min
-     - 20.6 min, about 41 min on r21's machine
+   * - Time on the machine of r25
+     - 19.1 min (r26)
+     - 20.6 min
+   * - Peak memory
+     - 33.1 GB (r26)
+     - 32.8 GB
 
 4. Finding
 ==========
 
 Padding left the first pass's markers, their layers and kinds, and its
-time (once scaled by the machine) as they were, so the pins of abutting
+time as they were (r26 on the same machine: 19.1 minutes, r25: 20.6), so the pins of abutting
 cells are not the cause of the long first passes, and the change was
 dropped. The cause stays open. The marker kinds spread over every layer
 from M2 to M7 in about the shares of r20, which points away from pin
@@ -117,6 +123,4 @@ access alone. The run was stopped in the second pass, so its total
 detailed route time was not measured.
 
 What was not run: a detailed route of the clone with padding in
-legalization only, and any detailed route of r21's flow on this machine,
-which would give the machine ratio of the router itself rather than of
-the other stages.
+legalization only.
