@@ -28,8 +28,8 @@ include eco/eco.mk
 # when that hash changes, whatever the files' dates say.
 define hash
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; { sha256sum $(1); echo '$(2)'; } > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 .PHONY: FORCE
