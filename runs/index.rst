@@ -41,6 +41,8 @@ checker markers between two nets); its sign-off command was cut off.
 Run r25 is commit a55afb0 with cell padding that was not committed; its
 DRC count is the detailed router's after its first pass, where the run
 was stopped.
+Run r26 is ``make signoff`` from a clean checkout of e2d7de9; its
+figures are the base revision's sign-off command's.
 
 =====  =========  ==============  ========  ========  =========  ==========  ======  ==========  =========================
 Run    Commit     Stage           WNS ps    TNS ps    Hold ps    Overflow    DRC     Area um2    Record
@@ -68,4 +70,5 @@ r21    d049afc    sign-off        +4.5      0         +1.1       0           0  
 r22a   d049afc    ECO sign-off    +4.5      0         +0.7       n/a         10      n/a         r22_scrub_eco_on_r21.rst
 r24    9c0c5c1    ECO timing      0.0       0         0.0        n/a         0       n/a         r24_scrub_route_fixed_wires.rst
 r25    a55afb0    detailed route  n/a       n/a       n/a        0           24,434  n/a         r25_cell_padding.rst
+r26    e2d7de9    sign-off        +4.3      0         +1.1       0           0       37,108      r26_make_signoff.rst
 =====  =========  ==============  ========  ========  =========  ==========  ======  ==========  =========================

@@ -8,32 +8,30 @@ the commit markers, forwards, invalidations and memory notices to all
 affected sockets in one cycle, so every socket sees one order. The block is
 SystemVerilog RTL, implemented flat in ASAP7 at 1.0 GHz with 24 SRAM macros.
 
-![Routed layout, run r21](doc/layout.png)
+![Routed layout, run r26](doc/layout.png)
 
-The picture is the routed block of run r21 (flow files of commit
-4e4257c): M3 green, M4 blue, M5 red, M6 orange and M7 purple, with the 24
-SRAM macros drawn as grey boxes. It is written by the final stage
-(`flow/final.tcl`).
+The picture is the routed block of run r26 (commit e2d7de9): M3 green, M4
+blue, M5 red, M6 orange and M7 purple, with the 24 SRAM macros drawn as
+grey boxes. It is written by the final stage (`flow/final.tcl`).
 
 ## Status
 
-The base revision passes sign-off on the databases of run r21:
-`SIGNOFF PASS emmett_dir: 29 passed; not applicable: frozen, antenna,
-rebuilt, levels, record`, with every project check passing. The scrub
-revision is not signed off, release 1.0 is not made, and the run time of
-`make signoff` is far over its target (below).
+The base revision passes sign-off from a clean checkout. Run r26 (record
+r26_make_signoff in `runs/`) ran `make signoff` on a clean clone of
+commit e2d7de9 with an empty build folder, and the base revision's line
+ended with `SIGNOFF PASS emmett_dir: 29 passed; not applicable: frozen,
+antenna, rebuilt, levels, record` and every project check of the line
+passing. The scrub revision's line of the same run failed at its first
+step, because the two lines raced on a content hash (fixed by commit
+9c6f85c), so that run is not a release run: the scrub revision is not
+signed off and release 1.0 is not made.
 
 The RTL is frozen at commit d90fee1, with the outline fixed from its
 synthesis (specification, section 6.1): core 290.142 x 234.090 um, die
-292.302 x 236.250 um (69,056.3 um2). Run r21 (record r21_eco_route_check
-in `runs/`) took a clean checkout of commit c39c104 with an empty build
-folder to the repair stage, then the timing ECO and final stages at
-commit 4e4257c, and the sign-off steps of `make signoff` for the base
-revision at commit d049afc, whose flow files are those of 4e4257c. It is
-therefore not one `make signoff` from a clean checkout. The sign-off
-command's figures on its final database:
+292.302 x 236.250 um (69,056.3 um2). The sign-off command's figures on the
+final database of run r26:
 
-| Check | State at run r21 |
+| Check | State at run r26 |
 |---|---|
 | lock | pass, 2 of 2 (compared) |
 | design, size, structure, bench, coverage, mutants | pass; the `[[allow]]` entries of `structure` (49 constant outputs, 14 unread inputs) all stand |
@@ -41,26 +39,27 @@ command's figures on its final database:
 | placement, grid, macros, power, corners, parasitics | pass; 198.1 mW on the `workload` test at TT |
 | lvs | pass, 7 of 7 |
 | ir | pass; 1.48% on VDD and 1.39% on VSS against 3% |
-| clocks | pass; `clk` port register skew 37.9 ps at SS against 50 ps, clock slew 58.2 ps at TT against 60 ps |
+| clocks | pass; `clk` port register skew 37.7 ps at SS against 50 ps, clock slew 58.2 ps at TT against 60 ps |
 | sdc, constrained, exceptions, goals, faults | pass |
-| slack | pass; setup +4.5 ps at SS; hold +19.2 ps at SS, +11.7 ps at TT, +1.1 ps at FF |
+| slack | pass; setup +4.3 ps at SS; hold +19.4 ps at SS, +11.8 ps at TT, +1.1 ps at FF |
 | electrical | pass; worst slew 313.4 ps at SS against 320 ps, 0 pins over |
 | routing | pass; 0 opens of 70,787 signal nets, 0 shorts, 0 rule violations |
-| drc | pass; 0 judged markers on 144 of 720 windows, 78,064 markers in 15 rules that stock blocks break too are not judged |
+| drc | pass; 0 judged markers on 144 of 720 windows, 78,063 markers in 15 rules that stock blocks break too are not judged |
 
-The project's own checks on the r21 databases: the four-state simulation
-of the RTL and of the synthesized netlist (34 of 34 each), the scan shift
-through every chain of the final netlist, the floorplan and M7 checks
-(111 of 111), the SLVT share (9.8% of 67,897 cells) and the macro clock
-lead (every macro clock pin 41.0 to 69.6 ps ahead of the mean `clk`
-register arrival at SS with the final SPEF, inside the specification's
-35 to 85 ps) all pass.
+The project's own checks in the base revision's line of r26 all pass: the
+four-state simulation of the RTL and of the synthesized netlist (34 of 34
+each), the scan shift through every chain of the final netlist (32 chains
+of 64 to 465 flops, 65 passed), the floorplan and M7 checks (111 of 111 on
+the placed and on the final database), the SLVT share (9.8% of 67,897
+cells) and the macro clock lead (every macro clock pin 41.1 to 69.7 ps
+ahead of the mean `clk` register arrival at SS with the final SPEF, inside
+the specification's 35 to 85 ps).
 
-The worst setup path (+4.5 ps at SS) runs from a directory pipeline
+The worst setup path (+4.3 ps at SS) runs from a directory pipeline
 register through the sharer compare to a bank macro's write data pin, and
 the worst hold path (+1.1 ps at FF) from an ingress register to a queue
 macro's write data pin. Both end at SRAM pins, whose timing views are
-typical only, so both slacks are estimates; record r21, section 5, has
+typical only, so both slacks are estimates; record r26, section 2, has
 both paths.
 
 The bench's pick order sweep (`+test=age_order`) picks every one of the
@@ -69,38 +68,37 @@ entry of the pair is the next oldest, in 108 rounds, and fails if a pair is
 left. A request ordered after a fatal one is known by its returned credit
 and must complete by the reference model. The `[[fault]]` entry of
 `signoff/emmett_dir.toml` silences those requests, and the `errors` run
-fails on it. Both passed in the r21 sign-off.
+fails on it. Both passed in the r26 sign-off.
 
 The open items are these:
 
-- `make signoff` takes far longer than its target of about 4.5 hours.
-  Run r21 took 4 hours 24 minutes from the checkout to the repair stage
-  (global route stage 44 minutes, detailed routing 2 hours 59 minutes),
-  73 minutes of timing ECO, and 1 hour 48 minutes of views, sign-off
-  command and project checks: about 7 hours 25 minutes for the base
-  revision alone. The detailed router's first three iterations, which
-  reroute every net of nearly every worker, took 149 minutes (r20: 175
-  minutes on the same markers; r10 on an earlier flow: 75.5 minutes), and
-  their cause is open (records r18, r20, r21). The global route still
-  needs 16 extra iterations to clear its overflow.
-- The hold margin at FF is 1.1 ps (r21), on a path into a queue macro
+- Run time. On the machine of runs r25 and r26, the base revision took
+  2 hours 43 minutes from the checkout to the final database (detailed
+  routing 73 minutes, timing ECO 46 minutes) and 44 minutes of views and
+  sign-off command, inside the target of about 4.5 hours. The same flow
+  took about 7 hours 25 minutes on the machine of r21, about twice as
+  slow on every stage (record r25, section 1), so the figure depends on
+  the machine. The whole `make signoff` of both revisions has not been
+  timed. The cause of the detailed router's long first three passes
+  (60.8 minutes in r26) is still open: padding every cell by one site
+  changed neither their markers nor their time (record r25). The global
+  route still needs 16 extra iterations to clear its overflow.
+- The hold margin at FF is 1.1 ps (r21 and r26), on a path into a queue macro
   whose timing view is typical only.
 - A marked directory way that takes one more bit flip can decode as
   correctable and lose its mark, a limit of the SEC-DED code.
 - The scrub revision is not signed off; section "Scrub revision" below
   gives its state.
-- The signed-off base database was routed by the timing ECO stage's
-  routing step of commit 4e4257c. Later commits changed that step for the
-  scrub revision (a1dfb89, 4810abe, 639b6e6, dc6526a, 5e151ef, 9c0c5c1),
-  so `make` at the current commit redoes the base revision's timing ECO
-  stage, and its result has not been signed off. Since dc6526a each
-  routing attempt of that step takes 34 to 41 minutes on 8 threads (run
-  r24), however few nets it routes.
+- The timing ECO stage's routing step holds the nets beside the patched
+  nets' guides as fixed wires since commit dc6526a: 15,946 nets for the
+  base revision's 90 patched nets in r26, whose one routing attempt took
+  34 minutes at 36.6 GB on 12 threads.
 - The routing step's check that the router left every fixed wire as it
   was has not been seen to fail (it held for 4,608 fixed-wire nets in
-  each attempt of r24).
+  each attempt of r24 and for 15,946 in r26).
 - Release 1.0 needs one `make signoff` from a clean checkout that signs off
-  both revisions; it has not been run.
+  both revisions. Run r26 was one, and its scrub revision's line failed on
+  the hash race that commit 9c6f85c fixes.
 
 ## Scrub revision
 
@@ -161,6 +159,13 @@ items and the verdict, and the database and report were lost with it
 the routing step of commit 9c0c5c1; the scan shift and four-state
 simulations of r24's netlist passed.
 
+Run r26 (record r26_make_signoff) made the scrub revision's line of `make
+signoff` on a new base database, the first at a commit with every change
+of the routing step: it failed at its first step on the hash race, within
+seconds, and was started again by hand on the same build folder beside
+the base revision's sign-off command. Record r26, section 4, gives how
+far it went.
+
 ## Targets and results
 
 The figures below come from the runs named beside them. Every figure that
@@ -169,22 +174,22 @@ have a typical timing view only.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock, setup at SS | 1.0 GHz, slack at least 0 | +4.5 ps | run r21, sign-off |
-| Hold at SS, TT and FF | slack at least 0 | +19.2, +11.7, +1.1 ps | run r21, sign-off |
-| Sustained rate, random addresses | at least 0.9 a cycle | 1.00 a cycle | bench `workload`, run r21 sign-off |
-| Uncontended latency | at most 13 cycles | 10 cycles | bench `latency`, run r21 sign-off |
-| SLVT share | at most 32% | 9.8% of 67,897 cells | run r21, final database |
+| Clock, setup at SS | 1.0 GHz, slack at least 0 | +4.3 ps | run r26, sign-off |
+| Hold at SS, TT and FF | slack at least 0 | +19.4, +11.8, +1.1 ps | run r26, sign-off |
+| Sustained rate, random addresses | at least 0.9 a cycle | 1.00 a cycle | bench `workload`, run r26 sign-off |
+| Uncontended latency | at most 13 cycles | 10 cycles | bench `latency`, run r26 sign-off |
+| SLVT share | at most 32% | 9.8% of 67,897 cells | run r26, final database |
 | Starting utilization | 50% | 50.0% (49.96%) | frozen RTL, commit d90fee1 |
 | Outline | rectangle, aspect 1:1 to 1.25:1 | core 290.142 x 234.090 um, aspect 1.239 | frozen RTL |
-| Cells | about 50,000 | 49,381 synthesized, 67,897 in the final database (taps, fill and decap left out) | run r21 |
-| Scan chains | at most 500 flops | 32 chains, at most 465 | run r21, placement |
-| Port registers on the side edges | within 50 ps of the mean | port skew 37.9 ps at SS | run r21, sign-off `clocks` |
-| Macro clock lead | 35 to 85 ps ahead of the mean register arrival at SS | 41.0 to 69.6 ps, final SPEF | run r21, `scripts/macro_lead.tcl` |
-| Static IR drop | at most 3% | 1.48% on VDD | run r21, sign-off |
-| M7 reservation | a third of the tracks free | 1,536 of 4,567 tracks (33.6%) in 48 bands, no block metal in them | run r21, final database |
-| Global-route overflow | none | 0, after 16 extra iterations | run r21 |
-| SRAM pins and DRC | every pin reached, no violation | 0 opens, shorts and rule violations; `drc` and `lvs` pass | run r21, sign-off |
-| `make signoff` run time | about 4.5 hours | about 7 h 25 min for the base revision alone in r21: 4 h 24 min to the repair stage (global route stage 44 min, detailed routing 2 h 59 min), timing ECO 73 min, final stage 6 min, views 6 min, `signoff run` 84 min, project checks 12 min; the scrub revision's steps not counted | run r21 |
+| Cells | about 50,000 | 49,381 synthesized, 67,897 in the final database (taps, fill and decap left out) | run r26 |
+| Scan chains | at most 500 flops | 32 chains, at most 465 | run r26, final netlist |
+| Port registers on the side edges | within 50 ps of the mean | port skew 37.7 ps at SS | run r26, sign-off `clocks` |
+| Macro clock lead | 35 to 85 ps ahead of the mean register arrival at SS | 41.1 to 69.7 ps, final SPEF | run r26, `scripts/macro_lead.tcl` |
+| Static IR drop | at most 3% | 1.48% on VDD | run r26, sign-off |
+| M7 reservation | a third of the tracks free | 1,536 of 4,567 tracks (33.6%) in 48 bands, no block metal in them | run r26, final database |
+| Global-route overflow | none | 0, after 16 extra iterations | run r26 |
+| SRAM pins and DRC | every pin reached, no violation | 0 opens, shorts and rule violations; `drc` and `lvs` pass | run r26, sign-off |
+| `make signoff` run time | about 4.5 hours | base revision: 2 h 43 min from the checkout to the final database (detailed routing 73 min, timing ECO 46 min), views 4 min, `signoff run` 40 min, project checks 5 min, about 3 h 32 min in all; the scrub revision's line not timed (it failed at once on the hash race); on r21's machine, about twice as slow, the base revision took about 7 h 25 min | run r26 |
 
 ## Repository
 
@@ -218,7 +223,7 @@ Icarus Verilog, KLayout, and the Debian package `rumur` for `make model`.
 | `make` | The flow through the hand-off views: GDS, DEF, netlist and SPEF in `build/emmett_dir/final`, Liberty for SS, TT and FF and the abstract LEF in `build/emmett_dir/views` |
 | `make handoff`, `eco-handoff` | The hand-off folder of each revision, `build/emmett_dir/handoff` and `build/emmett_dir_eco/handoff`: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, DEF, SPEF and the SDC of both modes, with checksums |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `repair`, `timing_eco`, `final`, `views` | The flow up to the named stage, each stage restarting from the saved database of the one before when its inputs' content has changed |
-| `make signoff` | The flow to the base revision's final database, then side by side the base revision's hand-off folder, full `signoff run` and project checks (four-state, scan shift on the final netlist, floorplan, M7 and SLVT checks on the placed and final databases, macro clock lead on the final database), and the scrub revision's ECO stage, hand-off folder, `signoff run`, scan shift and four-state simulation; each step's verdict and minutes in `build/signoff/steps`. Not yet run as one command; its base revision steps took about 7 h 25 min in run r21 |
+| `make signoff` | The flow to the base revision's final database, then side by side the base revision's hand-off folder, full `signoff run` and project checks (four-state, scan shift on the final netlist, floorplan, M7 and SLVT checks on the placed and final databases, macro clock lead on the final database), and the scrub revision's ECO stage, hand-off folder, `signoff run`, scan shift and four-state simulation; each step's verdict and minutes in `build/signoff/steps`. Run r26: the base revision's line passed, the scrub revision's line failed at its first step on a race since fixed (9c6f85c) |
 | `make model` | Both Murphi models (outside CI, about three minutes) |
 | `make eco-src`, `eco-synth` | The scrub revision: a patched copy of `rtl/`, `models/`, `tb/` and `doc/` with its own `design.json` in `build/emmett_dir_eco/src`, and its synthesis with the base settings in `build/emmett_dir_eco/synth` |
 | `make eco-patch`, `eco-route`, `eco-repair`, `eco-timing-eco`, `eco-final`, `eco-views` | The ECO stage on the base revision's final database, netlist and chain report (from `ECO_BASE_BUILD`, by default `build/emmett_dir`): netlist patch with placement, clock leaves and scan chains, routing of the patched nets with every other net held, then the base repair, timing ECO, final and view stages on `build/emmett_dir_eco` |
