@@ -42,7 +42,9 @@ Run r25 is commit a55afb0 with cell padding that was not committed; its
 DRC count is the detailed router's after its first pass, where the run
 was stopped.
 Run r26 is ``make signoff`` from a clean checkout of e2d7de9; its
-figures are the base revision's sign-off command's.
+figures are the base revision's sign-off command's. Run r26e is its
+scrub revision's line, started again by hand on the same build folder,
+with the figures of its sign-off command.
 
 =====  =========  ==============  ========  ========  =========  ==========  ======  ==========  =========================
 Run    Commit     Stage           WNS ps    TNS ps    Hold ps    Overflow    DRC     Area um2    Record
@@ -71,4 +73,5 @@ r22a   d049afc    ECO sign-off    +4.5      0         +0.7       n/a         10 
 r24    9c0c5c1    ECO timing      0.0       0         0.0        n/a         0       n/a         r24_scrub_route_fixed_wires.rst
 r25    a55afb0    detailed route  n/a       n/a       n/a        0           24,434  n/a         r25_cell_padding.rst
 r26    e2d7de9    sign-off        +4.3      0         +1.1       0           0       37,108      r26_make_signoff.rst
+r26e   e2d7de9    ECO sign-off    +4.3      0         +2.6       n/a         0       n/a         r26_make_signoff.rst
 =====  =========  ==============  ========  ========  =========  ==========  ======  ==========  =========================

@@ -153,3 +153,77 @@ The scrub line's four steps (``eco-handoff``, ``eco-signoff-command``,
 00:19 on the same build folder, with the hash rule of 9c6f85c and the
 synthesis hash written again with its old content, beside the base
 line's sign-off command.
+
+.. list-table:: Scrub revision line, started again by hand, run r26
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Figures
+   * - ECO synthesis and patch
+     - 7 min
+     - 76 cells added (8 flops), 0 base cells moved, 368 fill cells under
+       them removed; 540 changed endpoints, 0 unchanged endpoints
+       differing; the 8 new flops on ``clk`` leaves within 1.4 um and in
+       chain 17 (472 flops)
+   * - ECO routing, attempt 1
+     - 20 min
+     - 16 held nets released for M2 beside new cells, 4,556 fixed-wire
+       nets; 1 router marker, an M2 short of ``net16536`` and
+       ``eco_scrub_read_select_n_hold_0_output``, as in r24's first
+       attempt; ``net16536`` released
+   * - Attempt 2
+     - 19 min
+     - 0 router markers; the check found 1 marker between two nets, kept
+       out in the next attempt
+   * - Attempt 3
+     - 20 min
+     - 0 router markers; the check found 9 markers of single routed nets
+       and none between two nets
+   * - Repair
+     - 4 min
+     - setup miss of 19.6 ps on 5 endpoints met by 33 threshold swaps;
+       a hold miss of 7.0 ps at FF left
+   * - Timing ECO
+     - 19 min
+     - 3 hold cells, 6 nets routed in one attempt with 1,722 fixed-wire
+       nets, 0 markers naming a routed net; every figure 0 after the ECO
+   * - Final and views
+     - 8 min
+     -
+
+``eco-handoff`` took 97 minutes (00:19 to 01:56) beside the base line's
+sign-off command and project checks. ``signoff run
+signoff/emmett_dir_eco.toml --record -j 7`` started at 01:56.
+
+The command's verdict, after 40 minutes::
+
+   SIGNOFF OPEN emmett_dir_eco (not signed off): 28 passed; open: equiv; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table:: Sign-off figures of the scrub revision, run r26
+   :header-rows: 1
+
+   * - Check
+     - Figure
+   * - frozen, goals
+     - 0 changes to ports, clock tree, placement, pins, pin order and
+       outline; 79 cells added or moved (at most 250)
+   * - slack
+     - setup +4.3 ps at SS; hold +19.4 ps at SS, +11.8 ps at TT, +2.6 ps
+       at FF
+   * - bench, coverage, mutants, gatesim, rtl
+     - 16 of 16, 3 of 3, 2 of 2, 24 of 24, 7 of 7
+   * - routing, drc, lvs
+     - 0 opens of 70,866 signal nets, 0 shorts, 0 rule violations; drc 3
+       of 3; lvs 7 of 7
+   * - clocks, electrical, ir
+     - port skew 37.7 ps at SS, clock slew 58.2 ps at TT; worst slew
+       313.5 ps at SS; 1.48% on VDD
+   * - equiv
+     - open: 234 of 14,470 registers' next states and 184 of 4,440 macro
+       inputs undecided, the same items as in r14, r22a, r22c and r24
+       (``signoff/pending``, a limit of the command)
+
+``eco-fourstate`` passed. This is the first sign-off of the scrub
+revision with ``routing``, ``drc`` and ``lvs`` passing together; every
+item but ``equiv`` passes.

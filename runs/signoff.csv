@@ -16,17 +16,17 @@ emmett_dir,timed_endpoints,65910
 emmett_dir,wire_length_um,1.1075e+06
 emmett_dir_eco,bench_ordered_per_cycle,1
 emmett_dir_eco,bench_uncontended_latency_cycles,10
-emmett_dir_eco,cell_area_um2,10688.2
+emmett_dir_eco,cell_area_um2,10688.1
 emmett_dir_eco,core_area_um2,67919.3
 emmett_dir_eco,die_area_um2,69056.3
-emmett_dir_eco,eco_cells_added_or_moved,80
+emmett_dir_eco,eco_cells_added_or_moved,79
 emmett_dir_eco,excepted_endpoints,16
 emmett_dir_eco,exceptions,10
-emmett_dir_eco,hold_slack_ns,0.0007
+emmett_dir_eco,hold_slack_ns,0.002638
 emmett_dir_eco,max_delays_ns,3
 emmett_dir_eco,period_ns,1
-emmett_dir_eco,power_mw,198.079
-emmett_dir_eco,setup_slack_ns,0.00243
+emmett_dir_eco,power_mw,198.081
+emmett_dir_eco,setup_slack_ns,0.004295
 emmett_dir_eco,synth_cells,49437
 emmett_dir_eco,timed_endpoints,65942
-emmett_dir_eco,wire_length_um,1.10835e+06
+emmett_dir_eco,wire_length_um,1.10843e+06

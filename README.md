@@ -23,8 +23,11 @@ ended with `SIGNOFF PASS emmett_dir: 29 passed; not applicable: frozen,
 antenna, rebuilt, levels, record` and every project check of the line
 passing. The scrub revision's line of the same run failed at its first
 step, because the two lines raced on a content hash (fixed by commit
-9c6f85c), so that run is not a release run: the scrub revision is not
-signed off and release 1.0 is not made.
+9c6f85c), so that run is not a release run. That line, started again by
+hand on the same build folder, ended with `SIGNOFF OPEN emmett_dir_eco`:
+every item passes but equiv, which the command cannot decide (a `tool:`
+row in `signoff/pending`). The scrub revision is therefore not signed off,
+and release 1.0 is not made.
 
 The RTL is frozen at commit d90fee1, with the outline fixed from its
 synthesis (specification, section 6.1): core 290.142 x 234.090 um, die
@@ -87,8 +90,9 @@ The open items are these:
   whose timing view is typical only.
 - A marked directory way that takes one more bit flip can decode as
   correctable and lose its mark, a limit of the SEC-DED code.
-- The scrub revision is not signed off; section "Scrub revision" below
-  gives its state.
+- The scrub revision is not signed off: equiv stays open under its
+  `tool:` row, every other item passed in run r26; section "Scrub
+  revision" below gives its state.
 - The timing ECO stage's routing step holds the nets beside the patched
   nets' guides as fixed wires since commit dc6526a: 15,946 nets for the
   base revision's 90 patched nets in r26, whose one routing attempt took
@@ -164,7 +168,14 @@ signoff` on a new base database, the first at a commit with every change
 of the routing step: it failed at its first step on the hash race, within
 seconds, and was started again by hand on the same build folder beside
 the base revision's sign-off command. Record r26, section 4, gives how
-far it went.
+far it went: `eco-handoff` in 97 minutes (three routing attempts of
+about 20 minutes each, the third with no checker marker between two
+nets), then `SIGNOFF OPEN emmett_dir_eco (not signed off): 28 passed;
+open: equiv; not applicable: antenna, rebuilt, levels, faults, record`.
+Every item but equiv passes, routing, drc and lvs among them, with setup
++4.3 ps at SS, hold +2.6 ps at FF and 79 cells added or moved against at
+most 250; equiv stays open on the same undecided items, a limit of the
+command (`signoff/pending`). The four-state simulation passed.
 
 ## Targets and results
 
