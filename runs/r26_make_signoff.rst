@@ -224,6 +224,8 @@ The command's verdict, after 40 minutes::
        inputs undecided, the same items as in r14, r22a, r22c and r24
        (``signoff/pending``, a limit of the command)
 
-``eco-fourstate`` passed. This is the first sign-off of the scrub
+``eco-fourstate`` passed (34 of 34) and ``eco-scan-shift`` passed (32
+chains of 64 to 472 flops, 14,459 flops, 65 passed, 0 failed); the line
+ended at 02:41. This is the first sign-off of the scrub
 revision with ``routing``, ``drc`` and ``lvs`` passing together; every
 item but ``equiv`` passes.

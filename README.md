@@ -175,7 +175,8 @@ open: equiv; not applicable: antenna, rebuilt, levels, faults, record`.
 Every item but equiv passes, routing, drc and lvs among them, with setup
 +4.3 ps at SS, hold +2.6 ps at FF and 79 cells added or moved against at
 most 250; equiv stays open on the same undecided items, a limit of the
-command (`signoff/pending`). The four-state simulation passed.
+command (`signoff/pending`). The four-state and scan shift simulations
+of its netlist passed.
 
 ## Targets and results
 
