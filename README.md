@@ -81,8 +81,11 @@ The open items are these:
   sign-off command, inside the target of about 4.5 hours. The same flow
   took about 7 hours 25 minutes on the machine of r21, about twice as
   slow on every stage (record r25, section 1), so the figure depends on
-  the machine. The whole `make signoff` of both revisions has not been
-  timed. The cause of the detailed router's long first three passes
+  the machine. The scrub revision's line, run by hand after the hash
+  race, took 2 hours 22 minutes more (ECO stage 97 minutes, sign-off
+  command 40, simulations 5), so one whole `make signoff` of both
+  revisions would take about 5 hours 5 minutes on this machine; it has not
+  been timed as one run. The cause of the detailed router's long first three passes
   (60.8 minutes in r26) is still open: padding every cell by one site
   changed neither their markers nor their time (record r25). The global
   route still needs 16 extra iterations to clear its overflow.
@@ -96,7 +99,7 @@ The open items are these:
 - The timing ECO stage's routing step holds the nets beside the patched
   nets' guides as fixed wires since commit dc6526a: 15,946 nets for the
   base revision's 90 patched nets in r26, whose one routing attempt took
-  34 minutes at 36.6 GB on 12 threads.
+  34 minutes at 36.6 GB on 8 threads.
 - The routing step's check that the router left every fixed wire as it
   was has not been seen to fail (it held for 4,608 fixed-wire nets in
   each attempt of r24 and for 15,946 in r26).
