@@ -20,7 +20,7 @@ detailed route pass.
 1. Machine
 ==========
 
-The session ran on another machine than r21, and every stage took about
+Run r25 ran on another machine than r21, and every stage took about
 half of r21's time, with or without the change:
 
 .. list-table:: Stage times, runs r21 and r25
@@ -46,7 +46,7 @@ half of r21's time, with or without the change:
      - 20.6 min
 
 Run times of runs on different machines therefore compare only through
-such a ratio. Run r26, the release run at commit e2d7de9 on the same
+such a ratio. Run r26, ``make signoff`` at commit e2d7de9 on the same
 machine without padding, gives the direct comparison: its first detailed
 route pass took 19.1 minutes and left 23,749 markers, marker for marker
 as r20 and r21.
