@@ -136,6 +136,23 @@ eco-timing-eco: $(ECO_BUILD)/timing_eco/timing_eco.odb
 eco-final:  $(ECO_BUILD)/final/final.odb
 eco-views:  $(ECO_BUILD)/views/emmett_dir.lef
 
+# Fault cases of the routing step's wire checks. The router is replaced by
+# one that breaks a single held wire, and each case passes only when the
+# step stops with its check's message.
+ROUTE_FAULTS := removed retyped held
+
+.PHONY: eco-route-faults
+eco-route-faults:
+	@test -f $(ECO_BUILD)/patch/patch.odb || { echo "$(ECO_BUILD)/patch/patch.odb is missing: make eco-patch first"; exit 1; }
+	for fault in $(ROUTE_FAULTS); do \
+	  mkdir -p $(ECO_BUILD)/route_fault/$$fault/patch || exit 1; \
+	  ln -sf $(abspath $(ECO_BUILD)/patch)/* $(ECO_BUILD)/route_fault/$$fault/patch/ || exit 1; \
+	  $(ECO_ENVIRONMENT) ECO_BUILD=$(ECO_BUILD)/route_fault/$$fault ROUTE_FAULT=$$fault \
+	    openroad -no_init -exit -threads $(ECO_THREADS) tests/cases/route_fixed_wire_fault.tcl \
+	    > $(ECO_BUILD)/route_fault/$$fault.log 2>&1 || { tail -n 5 $(ECO_BUILD)/route_fault/$$fault.log; exit 1; }; \
+	  grep '^Fault:' $(ECO_BUILD)/route_fault/$$fault.log; \
+	done
+
 # ----------------------------------------------------------------------------
 # Checks of the patched database
 # ----------------------------------------------------------------------------

@@ -100,9 +100,11 @@ The open items are these:
   nets' guides as fixed wires since commit dc6526a: 15,946 nets for the
   base revision's 90 patched nets in r26, whose one routing attempt took
   34 minutes at 36.6 GB on 8 threads.
-- The routing step's check that the router left every fixed wire as it
-  was has not been seen to fail (it held for 4,608 fixed-wire nets in
-  each attempt of r24 and for 15,946 in r26).
+- The routing step's checks that the router left every fixed wire as it
+  was and wrote no wire on a held net were seen to fail in run r28 (`make
+  eco-route-faults`, three cases with a router that breaks one wire, on
+  r26's patch database). A fault that moves one shape of a fixed wire was
+  not tried.
 - Release 1.0 needs one `make signoff` from a clean checkout that signs off
   both revisions. Run r26 was one, and its scrub revision's line failed on
   the hash race that commit 9c6f85c fixes.
@@ -242,6 +244,7 @@ Icarus Verilog, KLayout, and the Debian package `rumur` for `make model`.
 | `make model` | Both Murphi models (outside CI, about three minutes) |
 | `make eco-src`, `eco-synth` | The scrub revision: a patched copy of `rtl/`, `models/`, `tb/` and `doc/` with its own `design.json` in `build/emmett_dir_eco/src`, and its synthesis with the base settings in `build/emmett_dir_eco/synth` |
 | `make eco-patch`, `eco-route`, `eco-repair`, `eco-timing-eco`, `eco-final`, `eco-views` | The ECO stage on the base revision's final database, netlist and chain report (from `ECO_BASE_BUILD`, by default `build/emmett_dir`): netlist patch with placement, clock leaves and scan chains, routing of the patched nets with every other net held, then the base repair, timing ECO, final and view stages on `build/emmett_dir_eco` |
+| `make eco-route-faults` | The ECO routing step on `build/emmett_dir_eco/patch/patch.odb` with a router that breaks one wire in each of three ways (`tests/cases/route_fixed_wire_fault.tcl`); passes when the step's wire checks stop it each time, about 6 minutes |
 | `make eco-scan-shift`, `eco-fourstate`, `eco-signoff-command` | Scan shift on the ECO's final netlist and chains, four-state simulation of the patched RTL and its synthesized netlist, and `signoff run signoff/emmett_dir_eco.toml` |
 | `make fourstate`, `scan-shift`, `scan-shift-final`, `check-floorplan`, `check-final` | The project's own checks one at a time |
 
