@@ -95,11 +95,12 @@ and the standard cells at the activity of the sustained workload run. The
 drop in the chip's grid down to the pins adds to it, so the chip must hold
 its own share of the supply budget.
 
-The sign-off of run r21 gave the figures below. They rest on the macros'
-stated powers and their typical-only views, so they are estimates.
+The sign-off of the base revision in the release run (run r27) gave the
+figures below. They rest on the macros' stated powers and their
+typical-only views, so they are estimates.
 
 =======================  ==================================================
-Figure                   Run r21
+Figure                   Run r27
 =======================  ==================================================
 Total power              198.1 mW at TT, sustained workload activity
 Static IR drop, VDD      10.4 mV, 1.48% of the 0.7 V supply
@@ -173,6 +174,11 @@ routed database by a functional ECO. Its outline, pins, clock trees, power
 grid and M7 bands are those of the base revision, and the conditions of
 sections 1 to 6 hold unchanged. It adds the scrub write-back and the
 saturating SCRUB_COUNT register at AXI4-Lite offset 0x01C, which the
-interface datasheet of the scrub revision specifies. The change added 76
-cells and moved none in run r12. The port timing and supply figures of a
-routed scrub revision have not been measured.
+interface datasheet of the scrub revision specifies. In the release run (run
+r27) the change added 71 cells and moved none, and the repair and timing
+ECO stages brought the count of cells added or moved to 79. Its port
+register skew (37.7 ps at SS), static IR drop (1.48% on VDD, 1.39% on
+VSS) and hold slack at FF (+2.6 ps) were measured by its own sign-off.
+The scrub revision is not signed off, because the equivalence of its
+layout with the patched RTL is proved for all but 234 registers and 184
+macro inputs.

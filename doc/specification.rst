@@ -508,6 +508,23 @@ Routing              No global-routing overflow, every SRAM pin reached without
                      DRC violations
 ===================  ==========================================================
 
+The base revision's sign-off in the release run (run r27) measured the
+figures below against these targets.
+
+===================  ==========================================================
+Item                 Release run, base revision
+===================  ==========================================================
+Setup and hold       Setup +4.3 ps at SS; hold +19.4 ps at SS, +11.8 ps at TT,
+                     +1.1 ps at FF, both worst paths ending at SRAM pins
+Port register skew   37.7 ps at SS
+SLVT share           9.8% of 67,897 cells
+Static IR drop       1.48% on VDD, 1.39% on VSS
+Routing              No overflow after 16 extra global-routing iterations, 0
+                     opens, shorts or rule violations
+Macro clock lead     41.1 to 69.7 ps ahead of the mean ``clk`` register arrival
+                     at SS, with extracted parasitics
+===================  ==========================================================
+
 A socket port leaves 520 ps of the cycle inside the block after the
 uncertainty, shared on an output by the clock arrival at the register, its
 clock-to-output delay and the wire to the pin. The minimum input delay is 0,

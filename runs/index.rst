@@ -74,5 +74,7 @@ r24    9c0c5c1    ECO timing      0.0       0         0.0        n/a         0  
 r25    a55afb0    detailed route  n/a       n/a       n/a        0           24,434  n/a         r25_cell_padding.rst
 r26    e2d7de9    sign-off        +4.3      0         +1.1       0           0       37,108      r26_make_signoff.rst
 r26e   e2d7de9    ECO sign-off    +4.3      0         +2.6       n/a         0       n/a         r26_make_signoff.rst
+r27    4c0d800    sign-off        +4.3      0         +1.1       0           0       37,108      r27_release.rst
+r27e   4c0d800    ECO sign-off    +4.3      0         +2.6       n/a         0       n/a         r27_release.rst
 r28    4c0d800    ECO route       n/a       n/a       n/a        n/a         n/a     n/a         r28_route_fault_cases.rst
 =====  =========  ==============  ========  ========  =========  ==========  ======  ==========  =========================
