@@ -493,6 +493,15 @@ window above less that step. A branch whose estimated head leaves it outside
 that window is hung on whichever of six nearby tree buffers gives the nearest
 measured lead, and its buffer sizes are chosen again.
 
+The final stage measures every macro's lead again with the parasitics
+extracted from the routed database, before fill. A macro that lies outside
+the window of 35 to 85 ps has the threshold flavour of the buffers that
+serve it alone (its pin buffer and relay) chosen again among L, SL and R
+of the same size, and the combination nearest 52 ps with every clock pin
+of the macro inside the window is kept. A flavour swap keeps the cell's
+outline and pins, so no wire changes, and the stage stops if the swaps
+leave any setup or hold figure worse.
+
 7. Budgets
 ==========
 

@@ -112,7 +112,7 @@ $(ECO_BUILD)/timing_eco/timing_eco.odb: $(ECO_BUILD)/timing_eco/inputs.sha256
 
 # Fill, views, GDS and extraction by the base final stage
 $(ECO_BUILD)/final/inputs.sha256: $(ECO_BUILD)/timing_eco/timing_eco.odb FORCE
-	$(call hash,$< flow/final.tcl flow/timing.tcl eco/stage.tcl $(STAGE_SCRIPTS) constraints/func.sdc)
+	$(call hash,$< flow/final.tcl flow/lead.tcl flow/timing.tcl eco/stage.tcl $(STAGE_SCRIPTS) constraints/func.sdc)
 
 $(ECO_BUILD)/final/final.odb: $(ECO_BUILD)/final/inputs.sha256
 	rm -f $@ $(@D)/final.gds

@@ -96,7 +96,7 @@ $(BUILD)/timing_eco/timing_eco.odb: $(BUILD)/timing_eco/inputs.sha256
 
 # final.tcl also writes the DEF, the netlist, the GDS and the picture
 $(BUILD)/final/inputs.sha256: $(BUILD)/timing_eco/timing_eco.odb FORCE
-	$(call hash,$< flow/final.tcl flow/timing.tcl $(STAGE_SCRIPTS) constraints/func.sdc)
+	$(call hash,$< flow/final.tcl flow/lead.tcl flow/timing.tcl $(STAGE_SCRIPTS) constraints/func.sdc)
 
 $(BUILD)/final/final.odb: $(BUILD)/final/inputs.sha256
 	rm -f $(@D)/final.gds

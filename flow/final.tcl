@@ -17,6 +17,35 @@ set report $build/final
 file mkdir $report
 
 # ----------------------------------------------------------------------------
+# Macro clock lead
+# ----------------------------------------------------------------------------
+
+# The timing ECO stage's SPEF when it routed, else the repair stage's,
+# since a database that the timing ECO did not route is the repair
+# stage's own (timing_eco.tcl). The make recipe of that stage removes its
+# route folder before every run, so the folder tells which.
+if {[file exists $build/timing_eco/route/route.odb]} {
+  set routed_spef $build/timing_eco/timing_eco.spef
+} else {
+  set routed_spef $build/repair/repair.spef
+}
+read_routes $routed_spef
+
+source flow/lead.tcl
+set before [figures]
+set swaps  [lead::trim]
+set after  [figures]
+set worse  [worse_figures $after $before]
+if {[llength $worse]} {
+  error "the macro clock lead trim left [join $worse {, }] worse"
+}
+set file [open $report/lead_swaps.txt w]
+foreach swap $swaps {
+  puts $file [join $swap " "]
+}
+close $file
+
+# ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
 
