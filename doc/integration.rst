@@ -95,16 +95,15 @@ and the standard cells at the activity of the sustained workload run. The
 drop in the chip's grid down to the pins adds to it, so the chip must hold
 its own share of the supply budget.
 
-The sign-off of the base revision in the release run (run r27) gave the
-figures below. They rest on the macros' stated powers and their
+The sign-off of the base revision in run r30 gave the figures below. They rest on the macros' stated powers and their
 typical-only views, so they are estimates.
 
 =======================  ==================================================
-Figure                   Run r27
+Figure                   Run r30
 =======================  ==================================================
 Total power              198.1 mW at TT, sustained workload activity
 Static IR drop, VDD      10.4 mV, 1.48% of the 0.7 V supply
-Static IR drop, VSS      9.7 mV, 1.39% of the 0.7 V supply
+Static IR drop, VSS      10.3 mV, 1.47% of the 0.7 V supply
 Supply pins              24 VDD and 23 VSS strap shapes on M7
 =======================  ==================================================
 

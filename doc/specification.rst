@@ -524,20 +524,21 @@ Routing              No global-routing overflow, every SRAM pin reached without
                      DRC violations
 ===================  ==========================================================
 
-The base revision's sign-off in the release run (run r27) measured the
-figures below against these targets.
+The base revision's sign-off in run r30 measured the figures below against
+these targets, with the SRAM setup and hold checks at 55 ps.
 
 ===================  ==========================================================
-Item                 Release run, base revision
+Item                 Run r30, base revision
 ===================  ==========================================================
-Setup and hold       Setup +4.3 ps at SS; hold +19.4 ps at SS, +11.8 ps at TT,
-                     +1.1 ps at FF, both worst paths ending at SRAM pins
-Port register skew   37.7 ps at SS
-SLVT share           9.8% of 67,897 cells
-Static IR drop       1.48% on VDD, 1.39% on VSS
-Routing              No overflow after 16 extra global-routing iterations, 0
+Setup and hold       Setup +0.2 ps at SS, into a clock gate, and +4.5 ps on the
+                     worst path into an SRAM; hold +18.1 ps at SS, +10.6 ps at
+                     TT, +3.6 ps at FF, the worst path ending at an SRAM pin
+Port register skew   27.4 ps at SS
+SLVT share           9.7% of 68,543 cells
+Static IR drop       1.48% on VDD, 1.47% on VSS
+Routing              No overflow after 13 extra global-routing iterations, 0
                      opens, shorts or rule violations
-Macro clock lead     41.1 to 69.7 ps ahead of the mean ``clk`` register arrival
+Macro clock lead     44.3 to 78.0 ps ahead of the mean ``clk`` register arrival
                      at SS, with extracted parasitics
 ===================  ==========================================================
 
