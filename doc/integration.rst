@@ -174,11 +174,12 @@ routed database by a functional ECO. Its outline, pins, clock trees, power
 grid and M7 bands are those of the base revision, and the conditions of
 sections 1 to 6 hold unchanged. It adds the scrub write-back and the
 saturating SCRUB_COUNT register at AXI4-Lite offset 0x01C, which the
-interface datasheet of the scrub revision specifies. In the release run (run
-r27) the change added 71 cells and moved none, and the repair and timing
-ECO stages brought the count of cells added or moved to 79. Its port
-register skew (37.7 ps at SS), static IR drop (1.48% on VDD, 1.39% on
-VSS) and hold slack at FF (+2.6 ps) were measured by its own sign-off.
+interface datasheet of the scrub revision specifies. In run r30 the change
+added 71 cells and moved none, and the repair and timing ECO stages brought
+the count of cells added or moved to 79. Its port register skew (27.4 ps
+at SS), static IR drop (1.48% on VDD, 1.47% on VSS) and
+hold slack at FF (+3.8 ps, with the 55 ps SRAM hold time) were measured
+by its own sign-off.
 The scrub revision is not signed off, because the equivalence of its
 layout with the patched RTL is proved for all but 234 registers and 184
 macro inputs.

@@ -47,7 +47,9 @@ scrub revision's line, started again by hand on the same build folder,
 with the figures of its sign-off command. Run r29 started at 32588c2 and
 was started again at 0fe4106 from its clock tree stage, with the SRAM
 checks at 55 ps; its figures are the base revision's sign-off command's,
-and its DRC count is the detailed router's.
+and its DRC count is the detailed router's. Run r30 is ``make signoff``
+at c59d6d1 on r29's build folder, which redid the final stage and all
+after it; its rows give the two revisions' sign-off commands' figures.
 
 =====  =========  ==============  ========  ========  =========  ==========  ======  ==========  =========================
 Run    Commit     Stage           WNS ps    TNS ps    Hold ps    Overflow    DRC     Area um2    Record
@@ -81,4 +83,6 @@ r27    4c0d800    sign-off        +4.3      0         +1.1       0           0  
 r27e   4c0d800    ECO sign-off    +4.3      0         +2.6       n/a         0       n/a         r27_release.rst
 r28    4c0d800    ECO route       n/a       n/a       n/a        n/a         n/a     n/a         r28_route_fault_cases.rst
 r29    0fe4106    sign-off        +0.2      0         +3.6       0           0       n/a         r29_sram_checks.rst
+r30    c59d6d1    sign-off        +0.2      0         +3.6       0           0       n/a         r30_lead_trim.rst
+r30e   c59d6d1    ECO sign-off    +0.2      0         +3.8       n/a         0       n/a         r30_lead_trim.rst
 =====  =========  ==============  ========  ========  =========  ==========  ======  ==========  =========================
