@@ -259,5 +259,10 @@ equiv alone. ``--record`` wrote both revisions' rows of
   again at 0fe4106), kept because their inputs' content has not changed
   since. A ``make signoff`` from a clean checkout of commit fcb52a5 was
   started at 03:10 in another folder on this machine beside the end of
-  this run; it takes about seven hours here and is not part of this
-  record.
+  this run (run r31). By 05:32 it had written the synthesized netlist and
+  the placement, clock tree, global route, detailed route and repair
+  databases, each equal byte for byte (sha256) to r29's, and the repair
+  stage's SPEF equal but for its date line; its detailed router took 76.6
+  minutes, with r29's marker counts after each pass. Its timing ECO and
+  later stages had not ended when this record was written, and its
+  sign-off is not part of this record.
