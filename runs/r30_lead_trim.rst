@@ -263,6 +263,8 @@ equiv alone. ``--record`` wrote both revisions' rows of
   the placement, clock tree, global route, detailed route and repair
   databases, each equal byte for byte (sha256) to r29's, and the repair
   stage's SPEF equal but for its date line; its detailed router took 76.6
-  minutes, with r29's marker counts after each pass. Its timing ECO and
-  later stages had not ended when this record was written, and its
-  sign-off is not part of this record.
+  minutes, with r29's marker counts after each pass. Its timing ECO
+  stage then added the same 25 hold cells, took the same three routing
+  attempts and wrote a database equal byte for byte to r29's, which r30's
+  final stage started from. Its final stage and sign-off had not ended
+  when this record was written, and are not part of this record.

@@ -145,8 +145,9 @@ differing) stand in.
 - No `make signoff` from a clean checkout has run to its end on the
   present flow (see Status); run r30 reused r29's stages through the
   timing ECO. A clean run at commit fcb52a5 (r31) rebuilt r29's databases
-  through the repair stage byte for byte before this commit (record r30,
-  section 4); its later stages and sign-off had not ended.
+  through the timing ECO stage byte for byte, the database that r30's
+  final stage started from (record r30, section 4); its final stage and
+  sign-off had not ended.
 - The scrub revision is not signed off: equiv's `registers` and `macros`
   items stay undecided under their `tool:` rows in `signoff/pending`.
 - The macro clock lead of `u_bank_2.bank_macro` fell from the clock tree
