@@ -95,11 +95,11 @@ and the standard cells at the activity of the sustained workload run. The
 drop in the chip's grid down to the pins adds to it, so the chip must hold
 its own share of the supply budget.
 
-The sign-off of the base revision in run r30 gave the figures below. They rest on the macros' stated powers and their
+The sign-off of the base revision in run r31 gave the figures below. They rest on the macros' stated powers and their
 typical-only views, so they are estimates.
 
 =======================  ==================================================
-Figure                   Run r30
+Figure                   Run r31
 =======================  ==================================================
 Total power              198.1 mW at TT, sustained workload activity
 Static IR drop, VDD      10.4 mV, 1.48% of the 0.7 V supply
@@ -174,7 +174,7 @@ routed database by a functional ECO. Its outline, pins, clock trees, power
 grid and M7 bands are those of the base revision, and the conditions of
 sections 1 to 6 hold unchanged. It adds the scrub write-back and the
 saturating SCRUB_COUNT register at AXI4-Lite offset 0x01C, which the
-interface datasheet of the scrub revision specifies. In run r30 the change
+interface datasheet of the scrub revision specifies. In run r31 the change
 added 71 cells and moved none, and the repair and timing ECO stages brought
 the count of cells added or moved to 79. Its port register skew (27.4 ps
 at SS), static IR drop (1.48% on VDD, 1.47% on VSS) and

@@ -524,11 +524,11 @@ Routing              No global-routing overflow, every SRAM pin reached without
                      DRC violations
 ===================  ==========================================================
 
-The base revision's sign-off in run r30 measured the figures below against
+The base revision's sign-off in run r31 measured the figures below against
 these targets, with the SRAM setup and hold checks at 55 ps.
 
 ===================  ==========================================================
-Item                 Run r30, base revision
+Item                 Run r31, base revision
 ===================  ==========================================================
 Setup and hold       Setup +0.2 ps at SS, into a clock gate, and +4.5 ps on the
                      worst path into an SRAM; hold +18.1 ps at SS, +10.6 ps at

@@ -50,6 +50,12 @@ checks at 55 ps; its figures are the base revision's sign-off command's,
 and its DRC count is the detailed router's. Run r30 is ``make signoff``
 at c59d6d1 on r29's build folder, which redid the final stage and all
 after it; its rows give the two revisions' sign-off commands' figures.
+Run r31 is ``make signoff`` from a clean checkout of fcb52a5 in two
+starts, the second on the first's build folder after the machine stopped
+it in the final stage; its rows give the sign-off commands' figures. Run
+r32, a clean checkout of 5e92366, ended in its timing ECO stage when the
+kernel stopped its router for want of memory; its DRC count is the
+detailed router's.
 
 =====  =========  ==============  ========  ========  =========  ==========  ======  ==========  =========================
 Run    Commit     Stage           WNS ps    TNS ps    Hold ps    Overflow    DRC     Area um2    Record
@@ -85,4 +91,7 @@ r28    4c0d800    ECO route       n/a       n/a       n/a        n/a         n/a
 r29    0fe4106    sign-off        +0.2      0         +3.6       0           0       n/a         r29_sram_checks.rst
 r30    c59d6d1    sign-off        +0.2      0         +3.6       0           0       n/a         r30_lead_trim.rst
 r30e   c59d6d1    ECO sign-off    +0.2      0         +3.8       n/a         0       n/a         r30_lead_trim.rst
+r31    fcb52a5    sign-off        +0.2      0         +3.6       0           0       n/a         r31_clean_signoff.rst
+r31e   fcb52a5    ECO sign-off    +0.2      0         +3.8       n/a         0       n/a         r31_clean_signoff.rst
+r32    5e92366    timing ECO      n/a       n/a       n/a        0           0       n/a         r31_clean_signoff.rst
 =====  =========  ==============  ========  ========  =========  ==========  ======  ==========  =========================

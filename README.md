@@ -8,23 +8,25 @@ the commit markers, forwards, invalidations and memory notices to all
 affected sockets in one cycle, so every socket sees one order. The block is
 SystemVerilog RTL, implemented flat in ASAP7 at 1.0 GHz with 24 SRAM macros.
 
-![Routed layout, run r30](doc/layout.png)
+![Routed layout, run r31](doc/layout.png)
 
-The picture is the routed base revision of run r30 (commit c59d6d1): M3
+The picture is the routed base revision of run r31 (commit fcb52a5): M3
 green, M4 blue, M5 red, M6 orange and M7 purple, with
 the 24 SRAM macros drawn as grey boxes. It is written by the final stage
 (`flow/final.tcl`).
 
 ## Status
 
-Figures in this README come from run r30 (record r30_lead_trim in
-`runs/`) unless a row names another run. Run r30 is `make signoff
-ECO_THREADS=8 SIGNOFF_ARGS="--record -j 7"` at commit c59d6d1, with the
-SRAM setup and hold checks at 55 ps (the views' 50 ps with the 10% derate
-of a typical-only view, specification section 6.4). It ran on the build
-folder of run r29, whose stages through the timing ECO were kept because
-their inputs' content had not changed, and redid the final stage and
-everything after it, for both revisions, in 2 hours 8 minutes:
+Figures in this README come from run r31 (record r31_clean_signoff in
+`runs/`) unless a row names another run. Run r31 is `make signoff
+ECO_THREADS=8 SIGNOFF_ARGS="--record -j 7"` in a clean checkout of commit
+fcb52a5 with an empty build folder, with the SRAM setup and hold checks at
+55 ps (the views' 50 ps with the 10% derate of a typical-only view,
+specification section 6.4). Later commits changed only documents and run
+records. The make was stopped by the machine 12 seconds into its final
+stage and started again in the same checkout and build folder, where it
+kept the databases written through the timing ECO stage and ran the final
+stage and every step after it, for both revisions:
 
 | Revision | Verdict of `signoff run` | Project checks |
 |---|---|---|
@@ -33,12 +35,11 @@ everything after it, for both revisions, in 2 hours 8 minutes:
 
 Closed:
 
-- The base revision passes the command and every project check with the
-  55 ps SRAM checks, on the database of that build folder. Its macro clock
-  lead check, which failed in r29 on `u_bank_2.bank_macro` (29.2 ps
-  against at least 35 ps), passes since the final stage chooses the
-  threshold flavour of that macro's own pin buffer and relay again (50.2
-  ps, no wire changed; commit c59d6d1).
+- The base revision is signed off: a `make signoff` from a clean checkout
+  of the present design, flow and configuration gives SIGNOFF PASS with
+  the 55 ps SRAM checks, and every project check passes, the macro clock
+  lead among them after the final stage's flavour swap on
+  `u_bank_2.bank_macro` (29.2 to 50.2 ps, no wire changed).
 
 Open:
 
@@ -46,14 +47,14 @@ Open:
   14,470 next states) and `macros` (184 of 4,440 inputs) stay undecided
   under their `tool:` rows in `signoff/pending`; its ports, outputs,
   clocks and resets are proved, and every other item passes.
-- No `make signoff` from a clean checkout has run on the present flow.
-  The stages of r30 before the final stage are r29's: r29 started from an
-  empty build folder at commit 32588c2 and was restarted at 0fe4106, whose
-  change to the clock tree stage left the stages before it as they were.
-  So the requirement of one clean run that gives SIGNOFF PASS is not yet
-  met, even for the base revision.
+- No make has yet run from a clean checkout to both sign-offs in a single
+  start. A second clean run (r32, commit 5e92366) made the same detailed
+  route and repair databases and was then lost when the kernel stopped its
+  timing ECO router for want of memory (record r31, section 4).
 
-The sign-off command's figures for both revisions in run r30:
+Every figure of both revisions in r31 but the RTL simulation time equals
+that of run r30, which reused r29's stages through the timing ECO.
+The sign-off command's figures for both revisions in run r31:
 
 | Check | Base revision | Scrub revision |
 |---|---|---|
@@ -95,7 +96,7 @@ entry of the pair is the next oldest, in 108 rounds, and fails if a pair is
 left. A request ordered after a fatal one is known by its returned credit
 and must complete by the reference model. The `[[fault]]` entry of
 `signoff/emmett_dir.toml` silences those requests, and the `errors` run
-fails on it. Both passed in the r30 sign-off.
+fails on it. Both passed in the r31 sign-off.
 
 ## Release 1.0
 
@@ -116,11 +117,11 @@ revision's final database into the scrub revision's (`make eco-patch` to
 `eco-views`): the patched RTL is synthesized, the changed cones are
 brought into the frozen database, the new cells are placed on the base
 placement, and only the patched nets are routed, with every other net
-held. In r30 the patch added 71 cells (8 flops, on `clk` leaves within
+held. In r31 the patch added 71 cells (8 flops, on `clk` leaves within
 2.0 um of a base register), moved no base cell, and left 0 unchanged
 endpoints differing from the patched netlist; the repair made 64 threshold
 swaps and the timing ECO added 1 hold cell, 79 cells added or moved in all.
-The routing step needed two attempts (19 and 21 minutes): the first left
+The routing step needed two attempts (20 and 18 minutes): the first left
 one held net named by a marker and two markers between two nets, which the
 second held and kept out; the second left 4 router markers in one 8 by 18
 nm box on the routed net `_41411_` (M2 spacing and end-of-line), which the
@@ -130,7 +131,7 @@ reported.
 Runs r12 to r26 took the ECO stage to this point; records r22, r24 and
 r26 give the causes and fixes of the routing step's shorts and spacing
 pairs. Equiv has stayed open on the same undecided items since run r14,
-r30 included,
+r31 included,
 on every database and at patience 2 and 6: 234 of 14,470 registers' next
 states and 184 of 4,440 macro inputs, every register that the SEC-DED
 decoders feed and 23 check bits of the write data. The resynthesized
@@ -142,12 +143,10 @@ differing) stand in.
 
 ## Open items
 
-- No `make signoff` from a clean checkout has run to its end on the
-  present flow (see Status); run r30 reused r29's stages through the
-  timing ECO. A clean run at commit fcb52a5 (r31) rebuilt r29's databases
-  through the timing ECO stage byte for byte, the database that r30's
-  final stage started from (record r30, section 4); its final stage and
-  sign-off had not ended.
+- No make has run from a clean checkout to both sign-offs in one start
+  (see Status). r31 was stopped by the machine in its final stage and
+  finished by a second start on its own build folder; r32 was lost to the
+  memory limit when two runs' routers overlapped.
 - The scrub revision is not signed off: equiv's `registers` and `macros`
   items stay undecided under their `tool:` rows in `signoff/pending`.
 - The macro clock lead of `u_bank_2.bank_macro` fell from the clock tree
@@ -157,17 +156,20 @@ differing) stand in.
   was not isolated; the final stage's flavour swap corrects it on the
   routed database (record r30, section 1).
 - Run time. Run r27 took 5 hours 21 minutes for both revisions in one
-  `make signoff` from a clean checkout, over the target of about 4.5 hours;
-  on the machine of r29 and r30 the base revision's stages from the clock
-  tree to the final database took 4 hours 27 minutes (record r29, section
-  3), with the detailed router (88.5 minutes) and the timing ECO's three
-  routing attempts (2 hours 4 minutes) the longest. The same flow took
+  `make signoff` from a clean checkout, over the target of about 4.5 hours.
+  On the machine of r29 to r31, r31 took 4 hours 6 minutes from the
+  checkout to its final stage, with the detailed router (79 minutes) and
+  the timing ECO's three routing attempts (108 minutes for the stage) the
+  longest, and then 55 minutes for the base revision's final stage and
+  sign-off line; the scrub revision's line took about 2 hours 15 minutes
+  of work beside it, so a whole make takes about 6 hours 25 minutes there
+  (record r31, sections 1 to 3). The same flow took
   about twice as long on the machine of r21 (record r25, section 1), so
   the figure depends on the machine. The cause of the detailed router's
   long first passes is still open: padding every cell by one site changed
   neither their markers nor their time (record r25). The global route
   still needs 13 extra iterations to clear its overflow.
-- The hold margin at FF is 3.6 ps in run r30 against the 55 ps SRAM hold
+- The hold margin at FF is 3.6 ps in run r31 against the 55 ps SRAM hold
   time, on a path into a queue macro whose timing view is typical only.
 - A marked directory way that takes one more bit flip can decode as
   correctable and lose its mark, a limit of the SEC-DED code.
@@ -189,22 +191,22 @@ have a typical timing view only.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock, setup at SS | 1.0 GHz, slack at least 0 | +0.2 ps; worst SRAM path +4.5 ps against 55 ps | run r30, sign-off |
-| Hold at SS, TT and FF | slack at least 0 | +18.1, +10.6, +3.6 ps (55 ps SRAM hold) | run r30, sign-off |
-| Sustained rate, random addresses | at least 0.9 a cycle | 1.00 a cycle | bench `workload`, run r30 sign-off |
-| Uncontended latency | at most 13 cycles | 10 cycles | bench `latency`, run r30 sign-off |
-| SLVT share | at most 32% | 9.7% of 68,543 cells | run r30, final database |
+| Clock, setup at SS | 1.0 GHz, slack at least 0 | +0.2 ps; worst SRAM path +4.5 ps against 55 ps | run r31, sign-off |
+| Hold at SS, TT and FF | slack at least 0 | +18.1, +10.6, +3.6 ps (55 ps SRAM hold) | run r31, sign-off |
+| Sustained rate, random addresses | at least 0.9 a cycle | 1.00 a cycle | bench `workload`, run r31 sign-off |
+| Uncontended latency | at most 13 cycles | 10 cycles | bench `latency`, run r31 sign-off |
+| SLVT share | at most 32% | 9.7% of 68,543 cells | run r31, final database |
 | Starting utilization | 50% | 50.0% (49.96%) | frozen RTL, commit d90fee1 |
 | Outline | rectangle, aspect 1:1 to 1.25:1 | core 290.142 x 234.090 um, aspect 1.239 | frozen RTL |
-| Cells | about 50,000 | 49,381 synthesized, 68,543 in the final database (taps, fill and decap left out) | run r30 |
-| Scan chains | at most 500 flops | 32 chains, at most 465 | run r30, final netlist |
-| Port registers on the side edges | within 50 ps of the mean | port skew 27.4 ps at SS | run r30, sign-off `clocks` |
-| Macro clock lead | 35 to 85 ps ahead of the mean register arrival at SS | 44.3 to 78.0 ps, final SPEF (`u_bank_2` 50.2 ps after the final stage's flavour swap) | run r30, `scripts/macro_lead.tcl` |
-| Static IR drop | at most 3% | 1.48% on VDD, 1.47% on VSS | run r30, sign-off |
-| M7 reservation | a third of the tracks free | 1,536 of 4,567 tracks (33.6%) in 48 bands, no block metal in them | run r30, final database |
-| Global-route overflow | none | 0, after 13 extra iterations | run r29 (kept in r30) |
-| SRAM pins and DRC | every pin reached, no violation | 0 opens, shorts and rule violations; `drc` and `lvs` pass | run r30, sign-off |
-| `make signoff` run time | about 4.5 hours | base revision: 2 h 53 min from the checkout to the final database (detailed routing 75 min, timing ECO 49 min), then its views, `signoff run` (45 min) and project checks, 3 h 52 min in all; with the scrub revision's line (ECO stage 104 min, `signoff run` 36 min, simulations 3 min) 5 h 21 min for the whole make; on r21's machine, about twice as slow, the base revision took about 7 h 25 min. On the machine of r30, the final stage and everything after it, for both revisions, took 2 h 8 min (scrub revision's ECO stage to its views 79 min, its `signoff run` 41 min) | runs r27 and r30 |
+| Cells | about 50,000 | 49,381 synthesized, 68,543 in the final database (taps, fill and decap left out) | run r31 |
+| Scan chains | at most 500 flops | 32 chains, at most 465 | run r31, final netlist |
+| Port registers on the side edges | within 50 ps of the mean | port skew 27.4 ps at SS | run r31, sign-off `clocks` |
+| Macro clock lead | 35 to 85 ps ahead of the mean register arrival at SS | 44.3 to 78.0 ps, final SPEF (`u_bank_2` 50.2 ps after the final stage's flavour swap) | run r31, `scripts/macro_lead.tcl` |
+| Static IR drop | at most 3% | 1.48% on VDD, 1.47% on VSS | run r31, sign-off |
+| M7 reservation | a third of the tracks free | 1,536 of 4,567 tracks (33.6%) in 48 bands, no block metal in them | run r31, final database |
+| Global-route overflow | none | 0, after 13 extra iterations | run r31 |
+| SRAM pins and DRC | every pin reached, no violation | 0 opens, shorts and rule violations; `drc` and `lvs` pass | run r31, sign-off |
+| `make signoff` run time | about 4.5 hours | 4 h 6 min from the checkout to the final stage, then 55 min for the base revision's final stage, views, `signoff run` (42 min) and project checks; the scrub revision's line beside it about 2 h 15 min of work (ECO stage about 78 min, `signoff run` 53 min beside another run's router), about 6 h 25 min for the whole make. Run r27 on another machine: 5 h 21 min | run r31 (two starts), run r27 |
 
 ## Repository
 
@@ -238,7 +240,7 @@ Icarus Verilog, KLayout, and the Debian package `rumur` for `make model`.
 | `make` | The flow through the hand-off views: GDS, DEF, netlist and SPEF in `build/emmett_dir/final`, Liberty for SS, TT and FF and the abstract LEF in `build/emmett_dir/views` |
 | `make handoff`, `eco-handoff` | The hand-off folder of each revision, `build/emmett_dir/handoff` and `build/emmett_dir_eco/handoff`: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, DEF, SPEF and the SDC of both modes, with checksums |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `repair`, `timing_eco`, `final`, `views` | The flow up to the named stage, each stage restarting from the saved database of the one before when its inputs' content has changed |
-| `make signoff` | The flow to the base revision's final database, then side by side the base revision's hand-off folder, full `signoff run` and project checks (four-state, scan shift on the final netlist, floorplan, M7 and SLVT checks on the placed and final databases, macro clock lead on the final database), and the scrub revision's ECO stage, hand-off folder, `signoff run`, scan shift and four-state simulation; each step's verdict and minutes in `build/signoff/steps`. Run r30: both lines ran to their end, the base revision passing and the scrub revision open on equiv's registers and macros alone |
+| `make signoff` | The flow to the base revision's final database, then side by side the base revision's hand-off folder, full `signoff run` and project checks (four-state, scan shift on the final netlist, floorplan, M7 and SLVT checks on the placed and final databases, macro clock lead on the final database), and the scrub revision's ECO stage, hand-off folder, `signoff run`, scan shift and four-state simulation; each step's verdict and minutes in `build/signoff/steps`. Run r31: both lines ran to their end, the base revision passing and the scrub revision open on equiv's registers and macros alone |
 | `make model` | Both Murphi models (outside CI, about three minutes) |
 | `make eco-src`, `eco-synth` | The scrub revision: a patched copy of `rtl/`, `models/`, `tb/` and `doc/` with its own `design.json` in `build/emmett_dir_eco/src`, and its synthesis with the base settings in `build/emmett_dir_eco/synth` |
 | `make eco-patch`, `eco-route`, `eco-repair`, `eco-timing-eco`, `eco-final`, `eco-views` | The ECO stage on the base revision's final database, netlist and chain report (from `ECO_BASE_BUILD`, by default `build/emmett_dir`): netlist patch with placement, clock leaves and scan chains, routing of the patched nets with every other net held, then the base repair, timing ECO, final and view stages on `build/emmett_dir_eco` |
@@ -247,5 +249,8 @@ Icarus Verilog, KLayout, and the Debian package `rumur` for `make model`.
 | `make fourstate`, `scan-shift`, `scan-shift-final`, `check-floorplan`, `check-final` | The project's own checks one at a time |
 
 `build/` holds every result. It is not committed and may be a link to a
-scratch disk. `runs/signoff.csv` is written by `signoff run --record` and
+scratch disk. The detailed router of the base revision needs about 36 GB
+on 8 threads and that of the scrub revision's ECO stage about 26 GB, so
+two `make signoff` runs fit side by side in 47 GB only while their
+routing stages do not overlap (record r31, section 4). `runs/signoff.csv` is written by `signoff run --record` and
 `doc/layout.png` by the final stage.
