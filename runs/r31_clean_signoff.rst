@@ -135,7 +135,7 @@ second make had ended, beside the base line. Its steps::
 
 The hand-off step's 152 minutes hold 74 minutes in which the router of the
 scrub revision's timing ECO was held stopped (section 4), so the ECO stage
-took about 78 minutes of work, as in r30.
+took about 78 minutes of work (79 minutes in r30).
 
 .. list-table:: Stages of the scrub revision, run r31
    :header-rows: 1
@@ -167,10 +167,11 @@ took about 78 minutes of work, as in r30.
 
 The final netlist, DEF and SPEF (but for its date line) are equal to r30's
 scrub revision, and so is the GDS but for the dates of the library and of
-its 187 structures. The ODB files of the routing, repair, timing ECO and
-final stages are not equal to r30's byte for byte, while their DEF and
-netlist are; the cause was not looked into. The synthesized netlist
-differs in the build folder's name in its ``src`` attributes.
+its 187 structures. The patch database is equal to r30's byte for byte,
+but the databases of the routing, repair, timing ECO and final stages are
+not, although the final DEF and netlist are; the cause was not looked
+into. The synthesized netlist differs in the build folder's name in its
+``src`` attributes.
 
 Of the 100 figures in the command's ``report.json``, only the RTL
 simulation time differs from r30's. The sign-off command's routing check
