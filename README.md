@@ -22,8 +22,8 @@ Figures in this README come from run r31 (record r31_clean_signoff in
 ECO_THREADS=8 SIGNOFF_ARGS="--record -j 7"` in a clean checkout of commit
 fcb52a5 with an empty build folder, with the SRAM setup and hold checks at
 55 ps (the views' 50 ps with the 10% derate of a typical-only view,
-specification section 6.4). Later commits changed only documents and run
-records. The make was stopped by the machine 12 seconds into its final
+specification section 6.4). Later commits changed only documents, run
+records and the reason text of pending rows. The make was stopped by the machine 12 seconds into its final
 stage and started again in the same checkout and build folder, where it
 kept the databases written through the timing ECO stage and ran the final
 stage and every step after it, for both revisions:
